@@ -1,0 +1,265 @@
+import math
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import brx_model
+import burst_signal
+import lane
+import mixer
+
+CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+TEMPLATE_PHASE = 2
+NOMINAL_PHASE = 0x800000
+QUARTER_CHIP = 0x400000
+PEAK_OFFSET = 4 * (burst_signal.SYNC_CHIPS - 1) + TEMPLATE_PHASE
+AGE_MARGIN = 1700
+SPIKE_LEVEL = 7
+
+
+@dataclass
+class BurstPlan:
+    lane: int
+    offset_khz: float
+    idle: int = 64
+    gap: int = None
+    ppm: float = 0.0
+    fraction: float = 0.0
+    spike: tuple = None
+
+
+@dataclass
+class CaseSpec:
+    name: str
+    seed: int
+    snr_db: float
+    burst_chips: int
+    bursts: list
+    gap_chips: int = 0
+    clock_select: int = 0
+    timing_phase: int = NOMINAL_PHASE
+    tail: int = 128
+    exact_peaks: bool = False
+
+
+@dataclass
+class Case:
+    spec: CaseSpec
+    config: brx_model.Config
+    sample_i: np.ndarray
+    sample_q: np.ndarray
+    bursts: list
+    peaks: list
+    spikes: list = field(default_factory=list)
+
+    @property
+    def sample_rate(self):
+        return burst_signal.SAMPLE_RATE[self.spec.clock_select]
+
+
+CASES = [
+    CaseSpec("workload_wb", 11, 15.0, 400, [
+        BurstPlan(0, 40.0, idle=400, fraction=0.25, ppm=20.0),
+        BurstPlan(1, -40.0, idle=32, fraction=0.6, ppm=-20.0),
+        BurstPlan(0, 150.0, idle=32, fraction=0.1),
+        BurstPlan(1, -150.0, idle=32, fraction=0.85, ppm=50.0),
+    ]),
+    CaseSpec("narrowband", 13, 15.0, 320, [
+        BurstPlan(0, 90.0, idle=400, fraction=0.4),
+        BurstPlan(1, -90.0, idle=64, fraction=0.7),
+        BurstPlan(0, 10.0, idle=64, gap=2),
+    ], clock_select=1),
+    CaseSpec("timing_early", 14, 20.0, 520, [
+        BurstPlan(0, 25.0, idle=400, ppm=100.0),
+        BurstPlan(1, -60.0, idle=64, ppm=-100.0),
+    ], gap_chips=4, timing_phase=NOMINAL_PHASE - QUARTER_CHIP, exact_peaks=True),
+    CaseSpec("timing_late", 13, 20.0, 520, [
+        BurstPlan(0, -25.0, idle=400, ppm=-100.0),
+        BurstPlan(1, 60.0, idle=64, ppm=100.0),
+    ], gap_chips=8, timing_phase=NOMINAL_PHASE + QUARTER_CHIP, exact_peaks=True),
+    CaseSpec("noise_spikes", 15, 15.0, 300, [
+        BurstPlan(0, 30.0, idle=400, spike=("ahead", 8)),
+        BurstPlan(1, -60.0, idle=128, spike=("ahead", 12)),
+        BurstPlan(0, 100.0, idle=256, spike=("ahead", 100)),
+        BurstPlan(0, 20.0, idle=600, spike=("period", 0)),
+        BurstPlan(0, -20.0, idle=600, spike=("period", 1)),
+    ]),
+    CaseSpec("gap_smallest", 16, 20.0, 300, [
+        BurstPlan(0, 60.0, idle=400),
+        BurstPlan(1, -60.0, idle=64, gap=2),
+    ]),
+    CaseSpec("gap_largest", 17, 20.0, 300, [
+        BurstPlan(0, 0.0, idle=400, gap=12),
+        BurstPlan(1, 50.0, idle=64, gap=14),
+        BurstPlan(0, -50.0, idle=64, gap=16),
+        BurstPlan(1, 20.0, idle=64, gap=14),
+    ], gap_chips=14),
+]
+
+
+def base_config(spec):
+    return brx_model.Config(
+        templates=[burst_signal.template_words(sync) for sync in burst_signal.SYNC_SEQUENCES],
+        table=mixer.default_table(),
+        gap_chips=spec.gap_chips,
+        template_phase=(TEMPLATE_PHASE, TEMPLATE_PHASE),
+        burst_chips=spec.burst_chips,
+        timing_phase=spec.timing_phase,
+        clock_select=spec.clock_select,
+    )
+
+
+def place_bursts(spec, rng):
+    bursts = []
+    cursor = 0.0
+    for plan in spec.bursts:
+        gap = spec.gap_chips if plan.gap is None else plan.gap
+        data_chips = max(16, spec.burst_chips - 120 - gap)
+        chips = burst_signal.build_chips(rng, burst_signal.SYNC_SEQUENCES[plan.lane], gap, data_chips)
+        start = math.floor(cursor) + plan.idle + plan.fraction
+        burst = burst_signal.Burst(plan.lane, 1e3 * plan.offset_khz, gap, data_chips, start, plan.ppm,
+                                   phase=rng.uniform(0.0, 2.0 * math.pi), chips=chips)
+        bursts.append(burst)
+        cursor = start + burst.length
+    return bursts, int(math.ceil(cursor)) + spec.tail
+
+
+def expected_peak(burst):
+    return int(round(burst.axis_time(burst.sync_index))) + PEAK_OFFSET
+
+
+def local_correlation(signal, pulses, reference, first, last):
+    low = first - 4 * burst_signal.SYNC_CHIPS - 8
+    local = signal[low:last + 1].copy()
+    for position, values in pulses:
+        local[position - low:position - low + len(values)] += values
+    sample_i, sample_q = burst_signal.quantize(local)
+    real, imag, magnitude = lane.correlate(sample_i, sample_q, reference)
+    return low, real, imag, magnitude
+
+
+def spike_candidates(kind, ahead):
+    for length in range(18, 49):
+        if kind == "ahead":
+            for first in range(0, burst_signal.SYNC_CHIPS - length + 1):
+                yield list(range(first, first + length))
+        else:
+            yield list(range(burst_signal.SYNC_CHIPS - length, burst_signal.SYNC_CHIPS))
+
+
+def design_spike(config, signal, burst, plan):
+    kind, value = plan.spike
+    peak = expected_peak(burst)
+    spike_lane = burst.lane if kind == "ahead" else value
+    ahead = value if kind == "ahead" else 256 + 4 * config.gap_chips
+    crossing = peak - ahead
+    reference = lane.sign_reference(config.templates[spike_lane], config.template_phase[spike_lane])
+    burst_reference = lane.sign_reference(config.templates[burst.lane], config.template_phase[burst.lane])
+    low, real, imag, magnitude = local_correlation(signal, [], burst_reference, crossing, peak)
+    clean = complex(real[peak - low], imag[peak - low])
+    best = None
+    for chips in spike_candidates(kind, ahead):
+        pulse = burst_signal.crossing_pulse(reference, crossing, SPIKE_LEVEL, chips)
+        low, _, _, spike_magnitude = local_correlation(signal, [pulse], reference, crossing, peak)
+        _, real, imag, burst_magnitude = local_correlation(signal, [pulse], burst_reference, crossing, peak)
+        level = spike_magnitude[crossing - low]
+        if not 1.1 * config.threshold <= level <= 1.5 * config.threshold:
+            continue
+        if spike_magnitude[crossing - low - 12:crossing - low].max() >= config.threshold:
+            continue
+        if kind == "ahead" and burst_magnitude[crossing - low - 12:crossing - low].max() >= config.threshold:
+            continue
+        if kind == "period" and burst_magnitude[peak - low] <= 1.2 * (level << config.ratio):
+            continue
+        score = abs(complex(real[peak - low], imag[peak - low]) - clean)
+        if best is None or score < best[0]:
+            best = (score, pulse, level)
+    if best is None:
+        raise ValueError(f"no spike crosses at sample {crossing}")
+    return best[1], crossing, int(best[2])
+
+
+def build_case(spec):
+    rng = np.random.default_rng(spec.seed)
+    config = base_config(spec)
+    bursts, length = place_bursts(spec, rng)
+    sample_rate = burst_signal.SAMPLE_RATE[spec.clock_select]
+    signal = burst_signal.synthesize(length, bursts, sample_rate) + burst_signal.noise(length, spec.snr_db, rng)
+    pulses = []
+    spikes = []
+    for burst, plan in zip(bursts, spec.bursts):
+        if plan.spike is not None:
+            pulse, crossing, level = design_spike(config, signal, burst, plan)
+            pulses.append(pulse)
+            spikes.append((plan.spike, crossing, level))
+    sample_i, sample_q = burst_signal.quantize(signal, pulses)
+    return Case(spec, config, sample_i, sample_q, bursts, [expected_peak(b) for b in bursts], spikes)
+
+
+def validate(case, result):
+    found = [d for d in result.descriptors if not d.dropped]
+    problems = []
+    if len(found) != len(case.bursts):
+        problems.append(f"{len(found)} bursts found, {len(case.bursts)} sent")
+    tolerance = 0 if case.spec.exact_peaks else 1
+    for descriptor, peak in zip(found, case.peaks):
+        if abs(descriptor.pair.first.sample - peak) > tolerance:
+            problems.append(f"peak at {descriptor.pair.first.sample}, expected {peak}")
+        if descriptor.expired or max(descriptor.wait_age, descriptor.replay_age) >= AGE_MARGIN:
+            problems.append(f"burst at {peak} too close to expiry")
+    if len(case.sample_i) > 12000:
+        problems.append(f"{len(case.sample_i)} samples")
+    return problems
+
+
+def hex_lines(values, digits):
+    return "".join(f"{value & ((1 << (4 * digits)) - 1):0{digits}x}\n" for value in values)
+
+
+def write_case(case, result, directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    config = case.config
+    registers = config.registers()
+    samples = [(int(q) & 0xFFF) << 12 | (int(i) & 0xFFF) for i, q in zip(case.sample_i, case.sample_q)]
+    counts = [len(samples), len(result.beats), len(registers), result.burst_count, result.false_alarm_count,
+              result.last_doppler]
+    (directory / "regs.hex").write_text(hex_lines([address << 32 | data for address, data in registers], 12))
+    (directory / "table.hex").write_text(hex_lines(config.table, 8))
+    for k, template in enumerate(config.templates):
+        (directory / f"template{k}.hex").write_text(hex_lines(template, 8))
+    (directory / "samples.hex").write_text(hex_lines(samples, 6))
+    (directory / "expected.hex").write_text(hex_lines([beat.word() for beat in result.beats], 14))
+    (directory / "counts.hex").write_text(hex_lines(counts, 8))
+
+
+def summary(case, result):
+    rows = []
+    for descriptor, burst in zip([d for d in result.descriptors if not d.dropped], case.bursts):
+        pair = descriptor.pair
+        rows.append(f"    lane {pair.first.lane}  n1 {pair.first.sample:5d}  spacing {pair.second.sample - pair.first.sample}"
+                    f"  F {descriptor.frequency * case.sample_rate / 2 ** 32 / 1e3:8.2f} kHz"
+                    f"  (sent {burst.offset_hz / 1e3:7.2f})")
+    return rows
+
+
+def main():
+    failed = False
+    for spec in CASES:
+        case = build_case(spec)
+        result = brx_model.run(case.config, case.sample_i, case.sample_q)
+        problems = validate(case, result)
+        write_case(case, result, CASES_DIRECTORY / spec.name)
+        print(f"{spec.name}: {len(case.sample_i)} samples, {len(result.beats)} beats, "
+              f"{result.burst_count} bursts, {result.false_alarm_count} false alarms")
+        print("\n".join(summary(case, result)))
+        for problem in problems:
+            print(f"    error: {problem}")
+            failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
