@@ -114,7 +114,9 @@ any bit is set in both IRQ_STATUS and IRQ_ENABLE.
 Configuration registers (THRESHOLD to LOOP_GAIN) may be written at any time
 and read back at once, but the core takes them when it starts running, so a
 write while the core runs takes effect at the next start. CTRL takes effect at
-once: clearing ENABLE or changing CLOCK_SELECT while a burst is replayed ends
+once, and a write that changes ENABLE is answered only when the core has
+taken the new value (about two clk_core and three aclk cycles), so that a
+configuration write that follows cannot be half taken: clearing ENABLE or changing CLOCK_SELECT while a burst is replayed ends
 that burst with an error beat, drops the queued bursts and the held peaks,
 and counts an abort. The core starts running again from a cleared window
 once ENABLE is set, the clock switch has completed and every lane has

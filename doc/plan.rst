@@ -312,8 +312,11 @@ so the history is two strobes deep.
 Loop filter and step. With the shifts KP and KI of register LOOP_GAIN::
 
     I_k = sat_30(I_(k-1) + sat_30(err_k << KI))
-    v_k = sat_22(sat_22(err_k << KP) + (I_k >>> 8))
+    v_k = sat_21(sat_22(err_k << KP) + (I_k >>> 8))
     W   = W0 - v_k
+
+v is limited to plus or minus 2^20, so with W0 = 2^22 the step stays below a
+third of a turn and two strobes are always at least three steps apart.
 
 The integrator keeps eight fractional bits, so that the integral path can be
 made narrow enough for the detector's noise. The defaults (KP = 6, KI = 2)
@@ -322,12 +325,17 @@ in every model burst at 15 dB SNR per sample; at 10 dB three bursts in four
 settle by chip 320.
 
 A smaller step moves the following strobes later. The W that results from
-strobe k is in force from step s_k + 16 on, where s_k is the step of strobe k;
+strobe k is in force from step s_k + 20 on, where s_k is the step of strobe k;
 before the first update W = W0. The NCO state updates in one cycle, and the
 path from the interpolator output register to the W register is at most nine
-cycles (product 2, square 2, difference 1, filter 2, step 1). The remaining
-seven steps of the sixteen cover the three samples that the late value waits
-for and the interpolator pipeline.
+cycles (product 2, square 2, difference 1, filter 2, step 1).
+
+Because strobes are at least three steps apart, one Farrow datapath for I and
+one for Q serve all three values of a strobe: the early, on-time and late
+values pass through it in three consecutive steps once the late value's last
+sample has arrived, and the detector's two cost terms share one product and
+square datapath in the same way. The remaining steps of the twenty cover the
+three samples that the late value waits for and the interpolator pipeline.
 
 Output
 ~~~~~~
@@ -363,15 +371,23 @@ Clocks and modes
 Hold uncertainty is 0.05 ns on every clock. aclk is half of clk_wb at its
 source but is crossed as asynchronous, because the core may run on clk_nb.
 
-The glitch-free mux has an enable flop pair clocked on the falling edge of
-each source, each enable synchronized into the other source's clock, and a
-``sky130_fd_sc_hd__dlclkp`` gate on each source. CTRL.CLOCK_SELECT reaches
-the mux through two-flop synchronizers in each source clock. A switch first
-turns off the active source at its falling edge, then, once that is seen in
-the other clock, turns on the new one at its falling edge, so clk_core never
-carries a pulse shorter than the shorter phase of either source. The switch
-completes within eight cycles of the slower clock (clk_nb) after the select
-changes at the mux.
+The glitch-free mux has an enable flop on the falling edge of each source and
+a ``sky130_fd_sc_hd__dlclkp`` gate on each source. CTRL.CLOCK_SELECT reaches
+the mux through a two-flop synchronizer in clk_wb only, and the wideband side
+alone decides: it raises a claim, which is synchronized into clk_nb, and the
+narrowband side runs whenever it sees no claim. The claim is raised only
+while the narrowband enable is seen high, clk_wb starts once that enable is
+seen low, and the claim drops only after clk_wb has stopped. Two sides that
+each synchronized the select could both enable their clocks when the select
+reverses in mid-handshake; a single owner of the decision cannot. clk_core
+therefore never carries a pulse shorter than the shorter phase of either
+source, and a switch completes within eight cycles of the slower clock
+(clk_nb) after the select changes at the mux.
+
+While rst_n is low, clk_nb is stopped at once and clk_core is handed to
+clk_wb two clk_wb edges later, so that clk_core runs through the reset and
+the synchronous clears of the core take effect. A switch to a clk_nb that is
+not running stops clk_core until rst_n.
 
 At 82 MHz each phase of clk_wb is 6.098 ns, so only 98 ps of duty distortion
 is allowed between the pin and clk_core. An or2 and a mux2 each fall about

@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 
 from arith import sat
 
-UPDATE_DELAY = 16
+UPDATE_DELAY = 20
 PHASE_WRAP = 1 << 24
 
 
@@ -88,7 +88,7 @@ class TimingLoop:
 
             # loop filter
             integrator = sat(integrator + sat(error << self.ki, 30), 30)
-            adjust = sat(sat(error << self.kp, 22) + (integrator >> 8), 22)
+            adjust = sat(sat(error << self.kp, 22) + (integrator >> 8), 21)
             pending.append((m + UPDATE_DELAY, self.step_word(adjust)))
 
             self.strobes.append(Strobe(m, mu, chip, error, step_word))
