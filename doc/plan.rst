@@ -327,8 +327,9 @@ settle by chip 320.
 A smaller step moves the following strobes later. The W that results from
 strobe k is in force from step s_k + 20 on, where s_k is the step of strobe k;
 before the first update W = W0. The NCO state updates in one cycle, and the
-path from the interpolator output register to the W register is at most nine
-cycles (product 2, square 2, difference 1, filter 2, step 1).
+path from the late value's interpolator output register to the W register is
+nine cycles: product 2, square and difference 2, filter 3 (one shifter
+serves KP and KI), v held 1, step 1.
 
 Because strobes are at least three steps apart, one Farrow datapath for I and
 one for Q serve all three values of a strobe: the early, on-time and late

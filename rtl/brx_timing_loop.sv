@@ -58,10 +58,9 @@ module brx_timing_loop (
       return value[29:0];
   endfunction
 
-  // One radix-4 booth row of value times the digit coded by bits, placed at
-  // bit 2k. The multiple is width bits wide with its sign bit inverted and
-  // the carry of a negation added, so that the rows need no sign extension.
-  // booth_bias makes good the inverted sign bits.
+  // radix-4 booth row at bit 2k, width bits wide
+  // the sign bit is inverted instead of extended and booth_bias makes up for
+  // it, so the rows add without sign extension.
   function automatic logic [31:0] booth_row(input logic signed [18:0] value, input logic [2:0] bits, input logic negate, input int width, input int k);
     logic        negative;
     logic [31:0] multiple;
@@ -84,8 +83,7 @@ module brx_timing_loop (
     return bias;
   endfunction
 
-  // one horner step: (addend + value mu) >>> 8 with an unsigned mu, the
-  // multiples of value width bits wide
+  // horner step (addend + value mu) >>> 8, mu unsigned
   function automatic logic signed [17:0] horner(input logic [26:0] addend, input logic signed [17:0] value, input logic [7:0] mu, input int width);
     logic [10:0] digits;
     logic [26:0] rows [5];
@@ -94,11 +92,10 @@ module brx_timing_loop (
     for (int k = 0; k < 5; k++)
       rows[k] = 27'(booth_row(19'(value), digits[2*k +: 3], 1'b0, width, k));
     sum = addend + rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + 27'(booth_bias(width, 5));
-    return sum[25:8];
+    return 18'($signed(sum) >>> 8);
   endfunction
 
-  // addend + x y, or addend - x y, for 10-bit signed x and y, the booth
-  // bias left to the addend
+  // addend plus or minus x y, the booth bias left to the addend
   function automatic logic [20:0] product10(input logic [20:0] addend, input logic signed [9:0] x, input logic signed [9:0] y, input logic negate);
     logic [10:0] digits;
     logic [20:0] rows [5];
@@ -130,15 +127,13 @@ module brx_timing_loop (
   end
 
   // strobe schedule
-  // taken[j] is set in the j-th step after a taken strobe. The early,
-  // on-time and late values enter the interpolator in steps 2, 3 and 4, the
-  // chip leaves in step 9, and the step size that follows is written in step
-  // 19, in force from step 20 on.
-  // Interpolator and detector are shared by the three values, so a strobe
+  // taken[j] marks the j-th step after a taken strobe. its early, on-time and
+  // late values enter the taps in steps 2, 3 and 4, the chip leaves in step
+  // 9, and the step size it gives is written in step 19, in force from 20.
+  // the three values share the interpolator and the detector, so a strobe
   // less than three steps after a taken one is dropped: the nco wraps as
-  // usual, but the strobe gives no chip and no update. Only a step size above
-  // a third of a turn does that, far outside TIMING_STEP 2^22 with v limited
-  // to 2^20.
+  // usual, but the strobe gives no chip and no update. only a step size above
+  // a third of a turn does that, which 2^22 with v within 2^20 never reaches.
   logic [19:1] taken;
 
   assign take = strobe && !taken[1] && !taken[2];
@@ -169,10 +164,9 @@ module brx_timing_loop (
     assign sample = (part == 0) ? $signed(in_i) : $signed(in_q);
 
     // sample history and its differences
-    // With (a, b, c, d) the four samples of the value entering the taps, the
-    // first differences are kept as older = a - b, middle = b - c and
-    // newer = c - d, and bend = older - middle is the second difference.
-    // One step later the same value's differences have moved on by one.
+    // with (a, b, c, d) the samples of the value entering the taps, older is
+    // a - b, middle b - c, newer c - d and bend older - middle. a step later
+    // the same value's differences have moved on by one place.
     logic signed [13:0] history [3];
     logic signed [14:0] newer;
     logic signed [14:0] middle;
@@ -216,7 +210,7 @@ module brx_timing_loop (
       end
     end
 
-    // b, the second sample, for the last sum
+    // b for the last sum
     logic signed [13:0] centre [4];
 
     always_ff @(posedge clk) begin
@@ -227,8 +221,8 @@ module brx_timing_loop (
       end
     end
 
-    // mu for each multiplier, taken with the early value and held for the
-    // on-time and late values behind it
+    // mu per multiplier, taken with the early value and held for the
+    // on-time and late values
     logic [7:0] mu1;
     logic [7:0] mu2;
     logic [7:0] mu3;
@@ -255,8 +249,8 @@ module brx_timing_loop (
       end
     end
 
-    // 1/6 scaling (times 10923), add b and round to 10 bits in one sum
-    // The 14-bit saturation ahead of the rounding never changes the 10-bit
+    // 1/6 scaling (times 10923), b and rounding to 10 bits in one sum
+    // the 14-bit saturation ahead of the rounding never changes the 10-bit
     // result, so it is left out.
     logic signed [31:0] wide;
     logic signed [31:0] total;
@@ -264,13 +258,13 @@ module brx_timing_loop (
     logic signed [9:0]  rounded;
 
     assign wide = 32'(u0);
-    assign total = (wide <<< 13) + (wide <<< 11) + (wide <<< 9) + (wide <<< 7) + (wide <<< 5) + (wide <<< 3) + (wide <<< 1) + wide + (32'(centre[3]) <<< 16) + 32'sd557056;
+    assign total = (wide <<< 13) + (wide <<< 11) + (wide <<< 9) + (wide <<< 7) + (wide <<< 5) + (wide <<< 3) + (wide <<< 1) + wide + (32'(centre[3]) <<< 16) + (32'sd1 <<< 19) + (32'sd1 <<< 15);
 
     // the rounded value waits a step so that the late value reaches the
     // output register in step 10, nine steps ahead of the step size
     always_ff @(posedge clk) begin
       if (step) begin
-        scaled <= total[31:20];
+        scaled <= 12'(total >>> 20);
         rounded <= sat10(scaled);
         interpolated[part] <= rounded;
       end
@@ -288,19 +282,19 @@ module brx_timing_loop (
   assign chip_i = interpolated[0];
   assign chip_q = interpolated[1];
 
-  // detector history: early and late values of the last two strobes, the
-  // oldest being the one of the same kind two strobes back, zero until
-  // four values have passed
+  // detector history
+  // early and late values of the last two strobes: the oldest is the one of
+  // the same kind two strobes back, and reads as zero until four have passed.
   logic              shift_earlier;
   logic signed [9:0] earlier_i [4];
   logic signed [9:0] earlier_q [4];
   logic [3:0]        earlier_valid;
-  logic signed [9:0] before_i;
-  logic signed [9:0] before_q;
+  logic signed [9:0] past_i;
+  logic signed [9:0] past_q;
 
   assign shift_earlier = taken[9] || taken[11];
-  assign before_i = earlier_valid[3] ? earlier_i[3] : '0;
-  assign before_q = earlier_valid[3] ? earlier_q[3] : '0;
+  assign past_i = earlier_valid[3] ? earlier_i[3] : '0;
+  assign past_q = earlier_valid[3] ? earlier_q[3] : '0;
 
   always_ff @(posedge clk) begin
     if (step && shift_earlier) begin
@@ -322,9 +316,9 @@ module brx_timing_loop (
       earlier_valid <= {earlier_valid[2:0], 1'b1};
   end
 
-  // conjugate product, early value in step 9 and late value in step 11,
-  // each part as two products with the rounding and the booth bias folded
-  // into the second
+  // conjugate product, early value in step 9 and late value in step 11
+  // each part is two products, with the rounding and the booth bias folded
+  // into the second.
   localparam logic [20:0] PRODUCT_OFFSET = 21'(2 * booth_bias(11, 5) + 256);
 
   logic [20:0] real_first;
@@ -334,10 +328,10 @@ module brx_timing_loop (
 
   always_ff @(posedge clk) begin
     if (step) begin
-      real_first <= product10('0, interpolated[0], before_i, 1'b0);
-      real_second <= product10(PRODUCT_OFFSET, interpolated[1], before_q, 1'b0);
-      imag_first <= product10('0, interpolated[1], before_i, 1'b0);
-      imag_second <= product10(PRODUCT_OFFSET, interpolated[0], before_q, 1'b1);
+      real_first <= product10('0, interpolated[0], past_i, 1'b0);
+      real_second <= product10(PRODUCT_OFFSET, interpolated[1], past_q, 1'b0);
+      imag_first <= product10('0, interpolated[1], past_i, 1'b0);
+      imag_second <= product10(PRODUCT_OFFSET, interpolated[0], past_q, 1'b1);
     end
   end
 
@@ -352,8 +346,8 @@ module brx_timing_loop (
 
   assign product_re = real_first + real_second;
   assign product_im = imag_first + imag_second;
-  assign scaled_re = product_re[20:9];
-  assign scaled_im = product_im[20:9];
+  assign scaled_re = 12'(product_re >> 9);
+  assign scaled_im = 12'(product_im >> 9);
 
   always_ff @(posedge clk) begin
     if (step) begin
@@ -362,9 +356,9 @@ module brx_timing_loop (
     end
   end
 
-  // cost re^2 - im^2 as (re + im)(re - im): booth rows 0 to 2 and 3 to 5
-  // are summed in one step and added in the next, where the late cost also
-  // subtracts the early one
+  // cost re^2 - im^2 as (re + im)(re - im)
+  // booth rows 0 to 2 and 3 to 5 are summed in one step and added in the
+  // next, where the late cost also takes away the early one.
   localparam logic [21:0] COST_BIAS = 22'(booth_bias(13, 6));
 
   logic [12:0]        minus_digits;
@@ -395,7 +389,7 @@ module brx_timing_loop (
   end
 
   // loop filter, the integrator with eight fractional bits
-  // One shifter serves both gains, KP in step 15 and KI in step 16.
+  // one shifter serves both gains, KP in step 15 and KI in step 16.
   logic [3:0]         shift;
   logic signed [36:0] shifted;
   logic signed [21:0] proportional;
