@@ -58,8 +58,10 @@ First review
      - Counted from the lane's presentation of the second peak; the
        estimator restarts on every new maximum; reciprocal table instead of
        a divider.
-     - Doppler latency script (peak at the first, middle and last window
-       sample, both modes, GAP_CHIPS 0 and 15).
+     - scripts/doppler_latency_check.sh: second peak on the first, middle
+       and last window sample, GAP_CHIPS 0 and 14, both modes; 48 cycles
+       against 64. scripts/loop_latency_check.sh for the loop's 9-cycle
+       bound.
    * - R6
      - A noise crossing 8 samples ahead held n1 while the true peak fell
        outside the search, and the burst was paired with noise.

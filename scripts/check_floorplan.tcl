@@ -1,0 +1,239 @@
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/brx/place.odb"}]
+read_db $odb
+set block [ord::get_db_block]
+set failures 0
+
+proc verdict {passed what} {
+    global failures
+    puts "[expr {$passed ? "PASS" : "FAIL"}] $what"
+    if {!$passed} { incr failures }
+}
+
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+proc some {items} {
+    if {![llength $items]} { return "" }
+    return ": [lrange $items 0 4][expr {[llength $items] > 5 ? " and [expr {[llength $items] - 5}] more" : ""}]"
+}
+
+set core [$block getCoreArea]
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+set die [$block getDieArea]
+set die_lx [um [$die xMin]]
+set die_ux [um [$die xMax]]
+set die_uy [um [$die yMax]]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+# outline
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+set planned [[odb::dbDoubleProperty_find $block floorplan_instance_area] getValue]
+set outline [expr {$planned / $core_area}]
+verdict [expr {abs($outline - 0.46) <= 0.005}] \
+    [format "utilization %.1f%% at the floorplan (46%% planned)" [expr {100 * $outline}]]
+set area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "     utilization now %.1f%%, taps, scan and repair included" [expr {100 * $area / $core_area}]]
+set aspect [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
+verdict [expr {abs($aspect - 1.4) <= 0.01}] [format "core aspect %.3f (1.4 planned)" $aspect]
+
+# sram instances
+# The lanes are counted from the logic, so a missing template shows.
+set lanes {}
+set templates {}
+set banks {}
+set tables {}
+set strays {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^gen_lane\[(\d+)\]\.u_lane\.} $name -> lane]} { dict set lanes $lane 1 }
+    if {![[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^gen_lane\[(\d+)\]\.u_lane\.u_template\.u_macro$} $name -> lane] \
+        && $master eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+        dict set templates $lane $inst
+    } elseif {[regexp {^u_burst_buffer\.gen_bank\[(\d+)\]\.u_bank\.u_macro$} $name -> bank] \
+        && $master eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+        dict set banks $bank $inst
+    } elseif {$name eq "u_mixer.u_table.u_macro" && $master eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+        lappend tables $inst
+    } else {
+        lappend strays $name
+    }
+}
+set lane_count [dict size $lanes]
+verdict [expr {[lsort -integer [dict keys $banks]] eq {0 1 2 3}}] "4 burst banks ([dict size $banks] found)"
+verdict [expr {[llength $tables] == 1}] "one NCO table ([llength $tables] found)"
+verdict [expr {[dict size $templates] == $lane_count && $lane_count >= 1 && $lane_count <= 3}] \
+    "one template for each of $lane_count lanes ([dict size $templates] found)"
+verdict [expr {![llength $strays]}] "no other macros[some $strays]"
+
+proc name {inst} { string map {\\ {}} [$inst getName] }
+
+proc box {inst} {
+    set bbox [$inst getBBox]
+    lmap side {xMin yMin xMax yMax} { um [$bbox $side] }
+}
+
+# rows, orientations and edge clearances
+set south {}
+set north {}
+foreach lane [dict keys $templates] {
+    if {$lane < 2} { lappend south [dict get $templates $lane] } else { lappend north [dict get $templates $lane] }
+}
+lappend south [dict get $banks 0] [dict get $banks 1]
+lappend north [dict get $banks 2] [dict get $banks 3]
+foreach inst $south {
+    lassign [box $inst] lx ly ux uy
+    set gap [expr {$ly - $core_ly}]
+    verdict [expr {$gap >= 20 && $gap < 20 + $row_height && [$inst getOrient] eq "MX"}] \
+        [format "%s in the south row, MX, %.2f um above the core edge" [name $inst] $gap]
+}
+foreach inst $north {
+    lassign [box $inst] lx ly ux uy
+    set gap [expr {$core_uy - $uy}]
+    verdict [expr {$gap >= 20 && $gap < 20 + $row_height && [$inst getOrient] eq "R0"}] \
+        [format "%s in the north row, R0, %.2f um below the core edge" [name $inst] $gap]
+}
+set srams [concat $south $north $tables]
+set west_gap [tcl::mathfunc::min {*}[lmap inst $srams { expr {[lindex [box $inst] 0] - $core_lx} }]]
+set east_gap [tcl::mathfunc::min {*}[lmap inst $srams { expr {$core_ux - [lindex [box $inst] 2]} }]]
+verdict [expr {$west_gap >= 20 && $east_gap >= 20}] \
+    [format "SRAMs %.2f um from the west and %.2f um from the east core edge" $west_gap $east_gap]
+
+# order along the rows
+lassign [box [dict get $templates 0]] template_lx
+lassign [box [dict get $banks 1]] bank1_lx bank1_ly bank1_ux
+lassign [box [dict get $banks 0]] bank0_lx
+lassign [box [dict get $banks 2]] bank2_lx
+lassign [box [dict get $banks 3]] bank3_lx
+verdict [expr {$template_lx - $core_lx < 20 + $site_width && $core_ux - $bank1_ux < 20 + $site_width}] \
+    "template 0 at the west end and bank 1 at the east end of the south row"
+verdict [expr {$bank2_lx == $bank0_lx && $bank3_lx == $bank1_lx}] "banks 2 and 3 above banks 0 and 1"
+lassign [box [lindex $tables 0]] lx ly ux uy
+set band_ly [tcl::mathfunc::max {*}[lmap inst $south { lindex [box $inst] 3 }]]
+set band_uy [tcl::mathfunc::min {*}[lmap inst $north { lindex [box $inst] 1 }]]
+verdict [expr {$lx >= ($core_lx + $core_ux) / 2 && $ly >= $band_ly + 40 && $uy <= $band_uy - 40 \
+    && [[lindex $tables 0] getOrient] eq "R0"}] "NCO table in the east half of the middle band, R0"
+
+# channels and clearances
+set neighbours [list [dict get $banks 0] [dict get $banks 1] [dict get $banks 2] [dict get $banks 3]]
+if {[dict exists $templates 1]} { lappend neighbours [dict get $templates 0] [dict get $templates 1] }
+if {[dict exists $templates 2]} { lappend neighbours [dict get $templates 2] [dict get $banks 2] }
+foreach {west east} $neighbours {
+    set channel [expr {[lindex [box $east] 0] - [lindex [box $west] 2]}]
+    verdict [expr {$channel >= 40 && $channel <= 60}] \
+        [format "channel of %.2f um between %s and %s" $channel [name $west] [name $east]]
+}
+set closest 1e9
+foreach one $srams {
+    foreach other $srams {
+        if {$one eq $other} continue
+        lassign [box $one] alx aly aux auy
+        lassign [box $other] blx bly bux buy
+        set closest [expr {min($closest, max($blx - $aux, $alx - $bux, $bly - $auy, $aly - $buy))}]
+    }
+}
+verdict [expr {$closest >= 40}] [format "SRAMs at least 40 um apart (%.2f um)" $closest]
+
+# halos
+# No row and no cell comes within 10 um of an SRAM.
+set intruders {}
+foreach sram $srams {
+    lassign [box $sram] lx ly ux uy
+    set keepout [list [expr {$lx - 10}] [expr {$ly - 10}] [expr {$ux + 10}] [expr {$uy + 10}]]
+    foreach row [$block getRows] {
+        set bbox [$row getBBox]
+        if {[um [$bbox xMin]] < [lindex $keepout 2] && [um [$bbox xMax]] > [lindex $keepout 0] \
+            && [um [$bbox yMin]] < [lindex $keepout 3] && [um [$bbox yMax]] > [lindex $keepout 1]} {
+            lappend intruders [$row getName]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set bbox [$inst getBBox]
+        if {[um [$bbox xMin]] < [lindex $keepout 2] && [um [$bbox xMax]] > [lindex $keepout 0] \
+            && [um [$bbox yMin]] < [lindex $keepout 3] && [um [$bbox yMax]] > [lindex $keepout 1]} {
+            lappend intruders [name $inst]
+        }
+    }
+}
+verdict [expr {![llength $intruders]}] "no row or cell in the 10 um halos[some $intruders]"
+
+# port 1 pins and every other macro input
+set open {}
+foreach sram $srams {
+    foreach iterm [$sram getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] eq "NULL"} {
+            lappend open [name $sram]/[$mterm getName]
+        }
+    }
+}
+verdict [expr {![llength $open]}] "every SRAM input pin on a net[some $open]"
+
+# pin sides
+set misplaced {}
+set north_x {}
+set clock_x {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        set bbox [$pin getBBox]
+        set side [expr {[um [$bbox xMin]] <= $die_lx ? "west" : [um [$bbox xMax]] >= $die_ux ? "east" \
+            : [um [$bbox yMax]] >= $die_uy ? "north" : "south"}]
+        set wanted [expr {[string match ddc_* $name] ? "west" : [string match rx_* $name] ? "east" : "north"}]
+        if {$side ne $wanted || [[[lindex [$pin getBoxes] 0] getTechLayer] getRoutingLevel] > 5} {
+            lappend misplaced $name
+        }
+        if {$side eq "north"} {
+            set x [um [$bbox xMin]]
+            if {$x > $die_lx + 1100} { lappend misplaced $name }
+            if {$name in {clk_wb clk_nb aclk scan_clk}} { lappend clock_x $x } else { lappend north_x $x }
+        }
+    }
+}
+verdict [expr {![llength $misplaced]}] "signal pins by edge on met1 to met4, north pins in the western 1,100 um[some $misplaced]"
+verdict [expr {[llength $clock_x] == 4 && [tcl::mathfunc::min {*}$clock_x] > [tcl::mathfunc::max {*}$north_x]}] \
+    "clock pins at the east end of the north pins"
+
+# supply pins and routing layers
+set supplies {}
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { lappend supplies "$name has no pins"; continue }
+    foreach pin [$bterm getBPins] {
+        set bbox [$pin getBBox]
+        set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+        if {$layer ne "met5" || ([um [$bbox xMin]] > $die_lx && [um [$bbox xMax]] < $die_ux) \
+            || [um [$bbox xMax]] - [um [$bbox xMin]] > 10} {
+            lappend supplies "$name pin on $layer at [um [$bbox xMin]]"
+        }
+    }
+}
+verdict [expr {![llength $supplies]}] "supply pins only at the west and east ends of the met5 straps[some $supplies]"
+set tech [[ord::get_db] getTech]
+set bottom [$tech findRoutingLayer [$block getMinRoutingLayer]]
+set top [$tech findRoutingLayer [$block getMaxRoutingLayer]]
+verdict [expr {$bottom ne "NULL" && $top ne "NULL" && [$bottom getName] eq "met1" && [$top getName] eq "met4"}] \
+    "signal routing set to met1 to met4"
+
+# scan flops
+# Only the clock mux keeps plain flops: its source-clock flops and reset synchronizers.
+set plain {}
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__df* [[$inst getMaster] getName]] && ![string match u_clock_mux.* [$inst getName]]} {
+        lappend plain [$inst getName]
+    }
+}
+verdict [expr {![llength $plain]}] "every flop outside the clock mux is a scan flop[some $plain]"
+
+puts [expr {$failures ? "FLOORPLAN CHECK FAIL: $failures of the checks above" : "FLOORPLAN CHECK PASS"}]
+exit [expr {$failures ? 1 : 0}]
