@@ -82,7 +82,8 @@
       "+test=reset_axi",
       "+test=mode_switch",
       "+test=axi",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=spacing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,2032 @@
+module brx_tb;
+
+  localparam int LANES = 2;
+  localparam int SAMPLES_MAX = 65536;
+  localparam int BEATS_MAX = 16384;
+  localparam int WRITES_MAX = 256;
+  localparam int AXI_TIMEOUT = 400;
+  localparam real SETTLE_NS = 1.0;
+
+  // register map
+  localparam logic [12:0] ADDR_ID = 13'h000;
+  localparam logic [12:0] ADDR_CTRL = 13'h008;
+  localparam logic [12:0] ADDR_STATUS = 13'h00C;
+  localparam logic [12:0] ADDR_THRESHOLD = 13'h010;
+  localparam logic [12:0] ADDR_SYNC = 13'h014;
+  localparam logic [12:0] ADDR_TEMPLATE_PHASE = 13'h018;
+  localparam logic [12:0] ADDR_BURST_CHIPS = 13'h01C;
+  localparam logic [12:0] ADDR_TIMING_STEP = 13'h020;
+  localparam logic [12:0] ADDR_TIMING_PHASE = 13'h024;
+  localparam logic [12:0] ADDR_LOOP_GAIN = 13'h028;
+  localparam logic [12:0] ADDR_IRQ_STATUS = 13'h02C;
+  localparam logic [12:0] ADDR_IRQ_ENABLE = 13'h030;
+  localparam logic [12:0] ADDR_BURST_COUNT = 13'h034;
+  localparam logic [12:0] ADDR_FALSE_ALARM_COUNT = 13'h038;
+  localparam logic [12:0] ADDR_OVERFLOW_COUNT = 13'h03C;
+  localparam logic [12:0] ADDR_ABORT_COUNT = 13'h040;
+  localparam logic [12:0] ADDR_LAST_DOPPLER = 13'h044;
+  localparam logic [12:0] TABLE_BASE = 13'h400;
+  localparam logic [12:0] TEMPLATE_BASE = 13'h800;
+  localparam int REGISTERS = 18;
+
+  localparam logic [31:0] CTRL_ENABLE = 32'h1;
+  localparam logic [31:0] CTRL_NARROWBAND = 32'h2;
+  localparam logic [31:0] IRQ_BURST_DONE = 32'h1;
+  localparam logic [31:0] IRQ_OVERFLOW = 32'h2;
+  localparam logic [31:0] IRQ_FALSE_ALARM = 32'h4;
+  localparam logic [31:0] IRQ_ABORT = 32'h8;
+
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+  localparam int NO_RESPONSE = -1;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  localparam int BEATS_NONE = 0;
+  localparam int BEATS_CHECK = 1;
+  localparam int BEATS_ENDED = 2;
+
+  // ports
+  logic        clk_wb;
+  logic        clk_nb;
+  logic        aclk;
+  logic        scan_clk;
+  logic        rst_n;
+  logic        aresetn;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic [11:0] ddc_i;
+  logic [11:0] ddc_q;
+  logic        ddc_valid;
+  logic        ddc_gain_hold;
+  logic [9:0]  rx_i;
+  logic [9:0]  rx_q;
+  logic        rx_valid;
+  logic        rx_ready;
+  logic        rx_first;
+  logic        rx_last;
+  logic        rx_sync;
+  logic        rx_error;
+  logic [31:0] rx_doppler;
+  logic [12:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [12:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic        irq;
+
+  brx dut (.*);
+
+  // run settings
+  string test_name;
+  string cases_root;
+  int    seed;
+  real   period_wb;
+  real   period_nb;
+  real   period_axi;
+  int    watchdog_us;
+  bit    dump_beats;
+  int    failures;
+  int    printed;
+  logic [31:0] random_state;
+
+  // case data
+  logic [23:0] case_samples [SAMPLES_MAX];
+  logic [55:0] case_expected [BEATS_MAX];
+  logic [55:0] expected_mask [BEATS_MAX];
+  logic [47:0] case_writes [WRITES_MAX];
+  logic [31:0] case_table [256];
+  logic [31:0] case_templates [LANES * 256];
+  logic [31:0] case_counts [8];
+  string       case_name;
+  int          case_sample_count;
+  int          case_beat_count;
+  int          case_write_count;
+  bit          case_narrowband;
+  int          burst_chips_override;
+
+  // what the windows and registers hold
+  logic [31:0] table_written [256];
+  logic [31:0] templates_written [LANES * 256];
+  bit          windows_known;
+  logic [31:0] register_shadow [REGISTERS];
+
+  // core side state, advanced once a cycle by core_engine
+  bit          use_nb;
+  int          core_cycle;
+  event        core_tick;
+  bit          send_enable;
+  int          send_index;
+  int          send_count;
+  int          pause_left;
+  int          gap_rate;
+  bit          gap_previous;
+  bit          junk_valid;
+  int          ready_mode;
+  int          ready_rate;
+  int          stall_left;
+  bit          watch_enable;
+  bit          reset_window;
+  int          beat_mode;
+  int          expect_index;
+  int          expect_count;
+  bit          error_end_allowed;
+  int          beat_mismatches;
+  int          stall_index;
+  int          burst_beats;
+  int          burst_first_cycle;
+  longint      span_cycles;
+  longint      span_chips;
+  bit          hold_valid;
+  logic [55:0] hold_beat;
+  int          valid_cycles_in_reset;
+  int          gain_hold_in_reset;
+
+  // counter values at the start of a case
+  logic [31:0] base_bursts;
+  logic [31:0] base_false_alarms;
+  logic [31:0] base_overflows;
+  logic [31:0] base_aborts;
+
+  // aclk side checks
+  bit          axi_quiet_check;
+
+  // reporting
+  function automatic void fail(input string text);
+    failures++;
+    printed++;
+    if (printed <= 40) begin
+      $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, text, core_cycle, $realtime);
+    end
+  endfunction
+
+  // a hung port leaves nothing else worth judging
+  task automatic abandon(input string text);
+    failures++;
+    $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, text, core_cycle, $realtime);
+    finish_run();
+  endtask
+
+  task automatic finish_run();
+    report_mismatches();
+    note($sformatf("%0d core cycles, %0.1f us", core_cycle, $realtime / 1000.0));
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d checks failed", test_name, failures);
+    end
+    $finish;
+  endtask
+
+  function automatic void note(input string text);
+    $display("note %s: %s", test_name, text);
+  endfunction
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic string beat_text(input logic [55:0] beat);
+    return $sformatf("{error %0d sync %0d last %0d first %0d doppler %08h q %0d i %0d}",
+                     beat[55], beat[54], beat[53], beat[52], beat[51:20],
+                     $signed(beat[19:10]), $signed(beat[9:0]));
+  endfunction
+
+  // register properties
+  function automatic logic [31:0] register_reset(input int index);
+    case (index)
+      0: return 32'h4B425258;
+      1: return LANES;
+      4: return 32'h0001_0000;
+      5: return 32'h0000_0310;
+      7: return 32'd512;
+      8: return 32'h0040_0000;
+      10: return 32'h0000_0206;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // bits that read back what was written
+  function automatic logic [31:0] register_writable(input int index);
+    case (index)
+      2: return 32'h0000_0003;
+      4: return 32'h001F_FFFF;
+      5: return 32'h0000_037F;
+      6: return (32'h1 << (2 * LANES)) - 1;
+      7: return 32'h0000_FFFF;
+      8: return 32'h00FF_FFFF;
+      9: return 32'h00FF_FFFF;
+      10: return 32'h0000_0F0F;
+      12: return 32'h0000_000F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // lane bits beyond LANES are not judged
+  function automatic logic [31:0] register_judged(input int index);
+    case (index)
+      5: return LANES == 2 ? 32'hFFFF_FBFF : 32'hFFFF_FFFF;
+      6: return ~(32'h3 << (2 * LANES));
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic bit register_read_only(input int index);
+    return index <= 1 || index == 3 || index >= 13;
+  endfunction
+
+  // clocks
+  task automatic run_clock_wb();
+    #(1.37);
+    forever begin
+      #(period_wb / 2.0);
+      clk_wb = ~clk_wb;
+    end
+  endtask
+
+  task automatic run_clock_nb();
+    #(4.11);
+    forever begin
+      #(period_nb / 2.0);
+      clk_nb = ~clk_nb;
+    end
+  endtask
+
+  task automatic run_aclk();
+    #(7.53);
+    forever begin
+      #(period_axi / 2.0);
+      aclk = ~aclk;
+    end
+  endtask
+
+  task automatic watchdog();
+    repeat (watchdog_us) #(1000.0);
+    abandon($sformatf("watchdog: run still busy after %0d us", watchdog_us));
+  endtask
+
+  // core side: inputs change at the falling edge of the source clock
+  // and outputs are judged half a cycle before the rising edge
+  task automatic core_engine();
+    forever begin
+      if (use_nb) begin
+        @(negedge clk_nb);
+      end else begin
+        @(negedge clk_wb);
+      end
+      core_cycle++;
+      drive_sample();
+      drive_ready();
+      #(SETTLE_NS);
+      watch_output();
+      -> core_tick;
+    end
+  endtask
+
+  task automatic drive_sample();
+    logic [31:0] noise;
+    bit gap;
+    noise = next_random();
+    gap = 0;
+    if (gap_rate > 0 && !gap_previous) begin
+      gap = (next_random() & 32'hFF) < gap_rate;
+    end
+    if (send_enable && send_index < send_count && pause_left > 0) begin
+      pause_left--;
+      gap = 1;
+    end
+    if (send_enable && send_index < send_count && !gap) begin
+      {ddc_q, ddc_i} = case_samples[send_index];
+      ddc_valid = 1'b1;
+      send_index++;
+    end else begin
+      ddc_i = noise[11:0];
+      ddc_q = noise[27:16];
+      ddc_valid = junk_valid;
+    end
+    gap_previous = gap;
+  endtask
+
+  task automatic drive_ready();
+    logic [31:0] draw;
+    case (ready_mode)
+      READY_HIGH: rx_ready = 1'b1;
+      READY_LOW: rx_ready = 1'b0;
+      default: begin
+        draw = next_random();
+        if (stall_left > 0) begin
+          stall_left--;
+          rx_ready = 1'b0;
+        end else if (draw[31:22] == 10'd0) begin
+          stall_left = 16 + int'(draw[4:0]);
+          rx_ready = 1'b0;
+        end else begin
+          rx_ready = int'(draw[15:8]) < ready_rate;
+        end
+      end
+    endcase
+  endtask
+
+  task automatic watch_output();
+    logic [55:0] beat;
+    beat = {rx_error, rx_sync, rx_last, rx_first, rx_doppler, rx_q, rx_i};
+    if (!rst_n) begin
+      if (rx_valid) begin
+        valid_cycles_in_reset++;
+      end
+      if (ddc_gain_hold) begin
+        gain_hold_in_reset++;
+      end
+    end
+    if (!watch_enable) begin
+      hold_valid = 0;
+      return;
+    end
+    if (hold_valid && !reset_window && !(rx_valid && beat == hold_beat)) begin
+      fail($sformatf("offered beat %s changed to valid %0d %s before it was taken",
+                     beat_text(hold_beat), rx_valid, beat_text(beat)));
+    end
+    if (rx_valid && rx_ready) begin
+      take_beat(beat);
+    end
+    hold_valid = rx_valid && !rx_ready;
+    hold_beat = beat;
+  endtask
+
+  task automatic take_beat(input logic [55:0] beat);
+    logic [55:0] expected;
+    logic [31:0] doppler;
+    if (beat_mode != BEATS_CHECK) begin
+      fail($sformatf("unexpected beat %s", beat_text(beat)));
+      return;
+    end
+
+    // an error beat that ends the burst early
+    if (beat[55] && error_end_allowed && !(expect_index < expect_count && case_expected[expect_index][55])) begin
+      if (burst_beats > 0) begin
+        doppler = case_expected[expect_index - 1][51:20];
+      end else begin
+        doppler = case_expected[expect_index][51:20];
+      end
+      if (beat != {4'b1010, doppler, 20'd0} && !(burst_beats == 0 && beat == {4'b1011, doppler, 20'd0})) begin
+        fail($sformatf("error beat after %0d beats of the burst is %s, expected last and error, zero data, doppler %08h",
+                       burst_beats, beat_text(beat), doppler));
+      end
+      burst_beats = 0;
+      beat_mode = BEATS_ENDED;
+      return;
+    end
+
+    if (expect_index >= expect_count) begin
+      fail($sformatf("beat %0d beyond the %0d of case %s: %s", expect_index, expect_count, case_name, beat_text(beat)));
+      return;
+    end
+    expected = case_expected[expect_index];
+    if (((beat ^ expected) & expected_mask[expect_index]) != 56'h0) begin
+      beat_mismatches++;
+      if (beat_mismatches <= 5) begin
+        fail($sformatf("case %s beat %0d is %s, model %s", case_name, expect_index, beat_text(beat), beat_text(expected)));
+      end
+    end
+    if (dump_beats) begin
+      $display("beat %0d %014h cycle %0d ready_mode %0d", expect_index, beat, core_cycle, ready_mode);
+    end
+    if (!beat[53] && !ddc_gain_hold && !error_end_allowed) begin
+      fail($sformatf("ddc_gain_hold low while beat %0d of a burst is taken", expect_index));
+    end
+    if (beat[52]) begin
+      burst_first_cycle = core_cycle;
+      burst_beats = 0;
+    end
+    burst_beats++;
+    if (beat[53]) begin
+      if (!beat[55] && burst_beats > 1) begin
+        span_cycles += longint'(core_cycle) - longint'(burst_first_cycle);
+        span_chips += longint'(burst_beats) - 1;
+      end
+      burst_beats = 0;
+    end
+    expect_index++;
+  endtask
+
+  // while aresetn is low the channel outputs stay low
+  task automatic axi_monitor();
+    forever begin
+      @(negedge aclk);
+      #(SETTLE_NS);
+      if (axi_quiet_check && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)) begin
+        fail($sformatf("AXI outputs during aresetn: awready %0d wready %0d bvalid %0d arready %0d rvalid %0d",
+                       s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+      end
+    end
+  endtask
+
+  // axi4-lite master
+  task automatic aclk_cycles(input int count);
+    repeat (count) @(negedge aclk);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(core_tick);
+  endtask
+
+  task automatic axi_write_timed(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 input int aw_delay, input int w_delay, output int response);
+    bit aw_done;
+    bit w_done;
+    bit dropped;
+    aw_done = 0;
+    w_done = 0;
+    dropped = 0;
+    response = NO_RESPONSE;
+    for (int cycle = 0; cycle < AXI_TIMEOUT; cycle++) begin
+      @(negedge aclk);
+      if (!aresetn) begin
+        dropped = 1;
+        break;
+      end
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = strobe;
+      s_axi_awvalid = !aw_done && cycle >= aw_delay;
+      s_axi_wvalid = !w_done && cycle >= w_delay;
+      s_axi_bready = aw_done && w_done;
+      #(SETTLE_NS);
+      if (s_axi_bvalid && !(aw_done && w_done)) begin
+        fail($sformatf("BVALID before both AW and W of the write to %03h", address));
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        response = int'(s_axi_bresp);
+        break;
+      end
+      if (s_axi_awvalid && s_axi_awready) begin
+        aw_done = 1;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        w_done = 1;
+      end
+    end
+    @(negedge aclk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    if (response == NO_RESPONSE && !dropped) begin
+      abandon($sformatf("write to %03h got no response in %0d aclk cycles (AW taken %0d, W taken %0d)",
+                        address, AXI_TIMEOUT, aw_done, w_done));
+    end
+  endtask
+
+  task automatic axi_read_timed(input logic [12:0] address, input int ar_delay,
+                                output logic [31:0] data, output int response);
+    bit ar_done;
+    bit dropped;
+    ar_done = 0;
+    dropped = 0;
+    response = NO_RESPONSE;
+    data = 32'h0;
+    for (int cycle = 0; cycle < AXI_TIMEOUT; cycle++) begin
+      @(negedge aclk);
+      if (!aresetn) begin
+        dropped = 1;
+        break;
+      end
+      s_axi_araddr = address;
+      s_axi_arvalid = !ar_done && cycle >= ar_delay;
+      s_axi_rready = ar_done;
+      #(SETTLE_NS);
+      if (s_axi_rvalid && !ar_done) begin
+        fail($sformatf("RVALID before AR of the read of %03h", address));
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        data = s_axi_rdata;
+        response = int'(s_axi_rresp);
+        break;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        ar_done = 1;
+      end
+    end
+    @(negedge aclk);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    if (response == NO_RESPONSE && !dropped) begin
+      abandon($sformatf("read of %03h got no response in %0d aclk cycles (AR taken %0d)",
+                        address, AXI_TIMEOUT, ar_done));
+    end
+    if (response == SLVERR && data != 32'h0) begin
+      fail($sformatf("failed read of %03h returned %08h, not zero", address, data));
+    end
+  endtask
+
+  task automatic axi_write(input logic [12:0] address, input logic [31:0] data, output int response);
+    axi_write_timed(address, data, 4'hF, 0, 0, response);
+  endtask
+
+  task automatic axi_read(input logic [12:0] address, output logic [31:0] data, output int response);
+    axi_read_timed(address, 0, data, response);
+  endtask
+
+  task automatic reg_write(input logic [12:0] address, input logic [31:0] data);
+    int response;
+    axi_write(address, data, response);
+    if (response != OKAY) begin
+      fail($sformatf("write of %08h to %03h: response %0d, expected OKAY", data, address, response));
+    end
+    update_shadow(address, data, 4'hF);
+  endtask
+
+  task automatic reg_read(input logic [12:0] address, output logic [31:0] data);
+    int response;
+    axi_read(address, data, response);
+    if (response != OKAY) begin
+      fail($sformatf("read of %03h: response %0d, expected OKAY", address, response));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [12:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("%s: %03h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic write_expect(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input int expected, input string what);
+    int response;
+    axi_write_timed(address, data, strobe, 0, 0, response);
+    if (response != expected) begin
+      fail($sformatf("%s: write to %03h response %0d, expected %0d", what, address, response, expected));
+    end
+  endtask
+
+  task automatic read_expect_response(input logic [12:0] address, input int expected, input string what);
+    logic [31:0] data;
+    int response;
+    axi_read(address, data, response);
+    if (response != expected) begin
+      fail($sformatf("%s: read of %03h response %0d, expected %0d", what, address, response, expected));
+    end
+  endtask
+
+  function automatic void update_shadow(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    int index;
+    logic [31:0] bytes;
+    index = int'(address[12:2]);
+    bytes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    if (index < REGISTERS && !register_read_only(index) && index != 11) begin
+      register_shadow[index] = (register_shadow[index] & ~bytes) | (data & bytes & register_writable(index));
+    end
+  endfunction
+
+  task automatic reset_shadow();
+    for (int index = 0; index < REGISTERS; index++) begin
+      register_shadow[index] = register_reset(index);
+    end
+  endtask
+
+  // configuration registers that reset leaves or sets
+  task automatic check_configuration(input string what);
+    for (int index = 2; index <= 12; index++) begin
+      if (index != 3 && index != 11) begin
+        reg_expect(13'(4 * index), register_shadow[index], register_judged(index), what);
+      end
+    end
+  endtask
+
+  // reset values are exact, lane bits beyond LANES aside once written
+  task automatic check_reset_values(input string what, input bit exact);
+    for (int index = 0; index < REGISTERS; index++) begin
+      reg_expect(13'(4 * index), register_reset(index), exact ? 32'hFFFF_FFFF : register_judged(index), what);
+    end
+  endtask
+
+  // waits on STATUS
+  task automatic wait_status_bits(input logic [31:0] expected, input logic [31:0] mask, input int limit,
+                                  input string what);
+    logic [31:0] status;
+    int response;
+    status = 32'h0;
+    for (int poll = 0; poll < limit; poll++) begin
+      axi_read(ADDR_STATUS, status, response);
+      if (response == OKAY && (status & mask) == (expected & mask)) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS still %08h after %0d polls, waiting for %08h under %08h",
+                   what, status, limit, expected, mask));
+  endtask
+
+  task automatic wait_status(input logic [31:0] expected, input int limit, input string what);
+    wait_status_bits(expected, 32'hFFFF_FFFF, limit, what);
+  endtask
+
+  task automatic wait_core_ready(input int limit, input string what);
+    logic [31:0] data;
+    int response;
+    for (int poll = 0; poll < limit; poll++) begin
+      axi_read(ADDR_ID, data, response);
+      if (response == OKAY) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: accesses still fail after %0d polls", what, limit));
+  endtask
+
+  // case files
+  function automatic bit file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 0;
+    end
+    $fclose(descriptor);
+    return 1;
+  endfunction
+
+  function automatic bit case_exists(input string name);
+    return file_exists({cases_root, "/", name, "/counts.hex"});
+  endfunction
+
+  task automatic load_case(input string name, output bit loaded);
+    string directory;
+    logic [47:0] last_write;
+    directory = {cases_root, "/", name};
+    loaded = 0;
+    foreach (case_counts[index]) begin
+      case_counts[index] = 32'h0;
+    end
+    if (!case_exists(name)) begin
+      fail($sformatf("case %s is missing from %s", name, cases_root));
+      return;
+    end
+    $readmemh({directory, "/counts.hex"}, case_counts);
+    case_name = name;
+    case_sample_count = int'(case_counts[0]);
+    case_beat_count = int'(case_counts[1]);
+    case_write_count = int'(case_counts[2]);
+    if (case_sample_count > SAMPLES_MAX || case_beat_count > BEATS_MAX || case_write_count > WRITES_MAX
+        || case_write_count < 1) begin
+      fail($sformatf("case %s has %0d samples, %0d beats and %0d writes, beyond the bench's arrays",
+                     name, case_sample_count, case_beat_count, case_write_count));
+      return;
+    end
+    $readmemh({directory, "/samples.hex"}, case_samples);
+    if (case_beat_count > 0) begin
+      $readmemh({directory, "/expected.hex"}, case_expected);
+    end
+    for (int index = 0; index < BEATS_MAX; index++) begin
+      expected_mask[index] = {56{1'b1}};
+    end
+    $readmemh({directory, "/regs.hex"}, case_writes);
+    $readmemh({directory, "/table.hex"}, case_table);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $readmemh($sformatf("%s/template%0d.hex", directory, lane), case_templates, lane * 256, lane * 256 + 255);
+    end
+    last_write = case_writes[case_write_count - 1];
+    if (last_write[47:32] != 16'(ADDR_CTRL)) begin
+      fail($sformatf("case %s: the last register write is to %04h, not CTRL", name, last_write[47:32]));
+    end
+    case_narrowband = last_write[1];
+    loaded = 1;
+  endtask
+
+  // windows are written only where they differ from what they hold
+  task automatic write_windows();
+    logic [12:0] address;
+    for (int entry = 0; entry < 256; entry++) begin
+      if (!windows_known || table_written[entry] != case_table[entry]) begin
+        address = TABLE_BASE + 13'(4 * entry);
+        reg_write(address, case_table[entry]);
+        table_written[entry] = case_table[entry];
+      end
+    end
+    for (int entry = 0; entry < LANES * 256; entry++) begin
+      if (!windows_known || templates_written[entry] != case_templates[entry]) begin
+        address = TEMPLATE_BASE + 13'(4 * entry);
+        reg_write(address, case_templates[entry]);
+        templates_written[entry] = case_templates[entry];
+      end
+    end
+    windows_known = 1;
+  endtask
+
+  task automatic write_case_registers();
+    logic [12:0] address;
+    for (int index = 0; index < case_write_count; index++) begin
+      address = 13'(case_writes[index][47:32]);
+      if (address == ADDR_BURST_CHIPS && burst_chips_override >= 0) begin
+        reg_write(address, 32'(burst_chips_override));
+      end else begin
+        reg_write(address, case_writes[index][31:0]);
+      end
+    end
+  endtask
+
+  task automatic read_counter_base();
+    reg_read(ADDR_BURST_COUNT, base_bursts);
+    reg_read(ADDR_FALSE_ALARM_COUNT, base_false_alarms);
+    reg_read(ADDR_OVERFLOW_COUNT, base_overflows);
+    reg_read(ADDR_ABORT_COUNT, base_aborts);
+  endtask
+
+  // disable, load the windows and registers, and wait for RUNNING
+  task automatic configure_case(input bit with_windows);
+    reg_write(ADDR_CTRL, case_narrowband ? CTRL_NARROWBAND : 32'h0);
+
+    // samples offered while the core is stopped must be dropped
+    junk_valid = 1;
+    if (with_windows) begin
+      write_windows();
+    end
+    read_counter_base();
+    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    junk_valid = 0;
+    core_cycles(4);
+    write_case_registers();
+    wait_status({30'h0, case_narrowband, 1'b1}, 400, {"start of ", case_name});
+    use_nb = case_narrowband;
+  endtask
+
+  task automatic start_traffic(input int first_sample);
+    report_mismatches();
+    expect_index = 0;
+    expect_count = case_beat_count;
+    burst_beats = 0;
+    beat_mode = BEATS_CHECK;
+    send_index = first_sample;
+    send_count = case_sample_count;
+    send_enable = 1;
+  endtask
+
+  task automatic wait_cycles_until_beats(input int count, input int limit, input string what);
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      if (expect_index >= count) begin
+        return;
+      end
+      @(core_tick);
+    end
+    fail($sformatf("%s: beat %0d not reached in %0d cycles (at %0d)", what, count, limit, expect_index));
+  endtask
+
+  // beat index at which burst number `burst` starts, or the beat count
+  function automatic int burst_start(input int burst);
+    int seen;
+    seen = 0;
+    for (int index = 0; index < case_beat_count; index++) begin
+      if (case_expected[index][52]) begin
+        if (seen == burst) begin
+          return index;
+        end
+        seen++;
+      end
+    end
+    return case_beat_count;
+  endfunction
+
+  task automatic wait_case_end(input string what);
+    int limit;
+    limit = 3 * case_sample_count + 20000;
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      if (send_index >= send_count && expect_index >= expect_count) begin
+        break;
+      end
+      @(core_tick);
+    end
+    if (expect_index < expect_count) begin
+      fail($sformatf("%s: %0d of %0d beats after %0d cycles (%0d of %0d samples sent)",
+                     what, expect_index, expect_count, limit, send_index, send_count));
+    end
+    send_enable = 0;
+    core_cycles(400);
+    report_mismatches();
+  endtask
+
+  // beats past the first few that differ are counted in one line
+  function automatic void report_mismatches();
+    if (beat_mismatches > 5) begin
+      failures += beat_mismatches - 5;
+      $display("BENCH FAIL %s: case %s: %0d beats differ from the model in all", test_name, case_name, beat_mismatches);
+    end
+    beat_mismatches = 0;
+  endfunction
+
+  task automatic check_case_counters(input int extra_bursts, input int overflows, input int aborts, input string what);
+    logic [31:0] data;
+    logic [31:0] irq_expected;
+    int bursts;
+    bursts = int'(case_counts[3]) + extra_bursts;
+    reg_expect(ADDR_BURST_COUNT, base_bursts + 32'(bursts), 32'hFFFF_FFFF, {what, " BURST_COUNT"});
+    reg_expect(ADDR_FALSE_ALARM_COUNT, base_false_alarms + case_counts[4], 32'hFFFF_FFFF, {what, " FALSE_ALARM_COUNT"});
+    reg_expect(ADDR_OVERFLOW_COUNT, base_overflows + 32'(overflows), 32'hFFFF_FFFF, {what, " OVERFLOW_COUNT"});
+    reg_expect(ADDR_ABORT_COUNT, base_aborts + 32'(aborts), 32'hFFFF_FFFF, {what, " ABORT_COUNT"});
+    if (bursts > 0) begin
+      reg_expect(ADDR_LAST_DOPPLER, case_counts[5], 32'hFFFF_FFFF, {what, " LAST_DOPPLER"});
+    end
+    irq_expected = 32'h0;
+    if (bursts > 0) begin
+      irq_expected = irq_expected | IRQ_BURST_DONE;
+    end
+    if (overflows > 0) begin
+      irq_expected = irq_expected | IRQ_OVERFLOW;
+    end
+    if (case_counts[4] != 32'h0) begin
+      irq_expected = irq_expected | IRQ_FALSE_ALARM;
+    end
+    if (aborts > 0) begin
+      irq_expected = irq_expected | IRQ_ABORT;
+    end
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (data != irq_expected) begin
+      fail($sformatf("%s IRQ_STATUS %08h, expected %08h", what, data, irq_expected));
+    end
+    if (irq != ((data & register_shadow[12]) != 32'h0)) begin
+      fail($sformatf("%s irq %0d with IRQ_STATUS %08h and IRQ_ENABLE %08h", what, irq, data, register_shadow[12]));
+    end
+  endtask
+
+  // one whole case, every beat checked
+  task automatic run_case(input string name, input bit with_windows);
+    bit loaded;
+    load_case(name, loaded);
+    if (!loaded) begin
+      return;
+    end
+    configure_case(with_windows);
+    start_traffic(0);
+    wait_case_end(name);
+    check_case_counters(0, 0, 0, name);
+    if (ddc_gain_hold) begin
+      fail($sformatf("%s: ddc_gain_hold high after the case", name));
+    end
+    beat_mode = BEATS_NONE;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    longint figure;
+    ready_mode = READY_HIGH;
+    span_cycles = 0;
+    span_chips = 0;
+    run_case("workload_wb", 1);
+    if (span_chips == 0) begin
+      fail("no burst completed, so no throughput figure");
+    end else begin
+      figure = (span_cycles * 1000 + span_chips / 2) / span_chips;
+      $display("FIGURE cycles_per_kchip %0d", figure);
+      if (figure > 4020) begin
+        fail($sformatf("%0d cycles per 1,000 chips, limit 4,020", figure));
+      end
+    end
+  endtask
+
+  task automatic run_narrowband();
+    ready_mode = READY_HIGH;
+    run_case("narrowband", 1);
+  endtask
+
+  task automatic run_backpressure();
+    ready_mode = READY_RANDOM;
+    ready_rate = 128;
+    run_case("workload_wb", 1);
+  endtask
+
+  task automatic run_gaps();
+    string names [2];
+    bit loaded;
+    int gap_beat;
+    names[0] = "gap_smallest";
+    names[1] = "gap_largest";
+    ready_mode = READY_HIGH;
+    foreach (names[index]) begin
+      load_case(names[index], loaded);
+      if (!loaded) begin
+        continue;
+      end
+      configure_case(1);
+      gap_rate = 24;
+      start_traffic(0);
+
+      // a long gap while the first burst is replayed
+      gap_beat = burst_start(0) + 120;
+      wait_cycles_until_beats(gap_beat, 3 * case_sample_count + 20000, {names[index], " gap point"});
+      pause_left = 700;
+      wait_case_end(names[index]);
+      gap_rate = 0;
+      check_case_counters(0, 0, 0, names[index]);
+      beat_mode = BEATS_NONE;
+    end
+  endtask
+
+  task automatic run_timing();
+    ready_mode = READY_HIGH;
+    run_case("timing_early", 1);
+    run_case("timing_late", 1);
+  endtask
+
+  task automatic run_noise();
+    ready_mode = READY_HIGH;
+    run_case("noise_spikes", 1);
+  endtask
+
+  task automatic run_reset_core();
+    bit loaded;
+    int response;
+    int stop_beat;
+    logic [31:0] data;
+
+    // block reset in mid-burst, in narrowband so that the clock select
+    // must return to wideband
+    ready_mode = READY_HIGH;
+    load_case("narrowband", loaded);
+    if (!loaded) begin
+      return;
+    end
+    configure_case(1);
+    start_traffic(0);
+    stop_beat = burst_start(0) + 150;
+    wait_cycles_until_beats(stop_beat, 3 * case_sample_count + 20000, "reset point");
+    reset_window = 1;
+    valid_cycles_in_reset = 0;
+    gain_hold_in_reset = 0;
+    rst_n = 1'b0;
+    core_cycles(2);
+    beat_mode = BEATS_NONE;
+    valid_cycles_in_reset = 0;
+    gain_hold_in_reset = 0;
+
+    // every access fails once the core-ready flag has fallen in aclk
+    aclk_cycles(8);
+    axi_read(ADDR_ID, data, response);
+    if (response != SLVERR) begin
+      fail($sformatf("read of ID during rst_n: response %0d, expected SLVERR", response));
+    end
+    write_expect(ADDR_THRESHOLD, 32'h0000_1234, 4'hF, SLVERR, "write during rst_n");
+    write_expect(TABLE_BASE, case_table[0], 4'hF, SLVERR, "window write during rst_n");
+    core_cycles(20);
+    if (valid_cycles_in_reset != 0 || gain_hold_in_reset != 0) begin
+      fail($sformatf("during rst_n rx_valid was high %0d cycles and ddc_gain_hold %0d cycles",
+                     valid_cycles_in_reset, gain_hold_in_reset));
+    end
+
+    // release, and access in the first aclk cycle after
+    send_enable = 0;
+    @(negedge aclk);
+    rst_n = 1'b1;
+    axi_read(ADDR_ID, data, response);
+    if (response != SLVERR) begin
+      fail($sformatf("read of ID in the first aclk cycle after rst_n: response %0d, expected SLVERR", response));
+    end
+    aclk_cycles(10);
+    axi_read(ADDR_ID, data, response);
+    if (response != OKAY || data != 32'h4B425258) begin
+      fail($sformatf("read of ID 12 aclk cycles after rst_n: response %0d data %08h", response, data));
+    end
+    reset_window = 0;
+    if (rx_valid || ddc_gain_hold) begin
+      fail("rx_valid or ddc_gain_hold high after rst_n");
+    end
+    reset_shadow();
+    check_reset_values("after rst_n in mid-burst", 1);
+
+    // block reset while a window write waits for the core
+    window_write_under_reset();
+
+    // configure again; the windows kept their contents
+    base_bursts = 32'h0;
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    base_false_alarms = 32'h0;
+    base_overflows = 32'h0;
+    base_aborts = 32'h0;
+    write_case_registers();
+    wait_status({30'h0, case_narrowband, 1'b1}, 400, "restart after rst_n");
+    start_traffic(0);
+    wait_case_end("after rst_n");
+    check_case_counters(0, 0, 0, "after rst_n");
+    beat_mode = BEATS_NONE;
+  endtask
+
+  // the write must end with SLVERR within a fixed time, whatever the core did
+  task automatic window_write_under_reset();
+    int response;
+    logic [31:0] data;
+    bit responded;
+    realtime reset_time;
+    realtime response_time;
+    responded = 0;
+    response = NO_RESPONSE;
+    reset_time = 0.0;
+    response_time = 0.0;
+    fork
+      begin
+        axi_write(TEMPLATE_BASE + 13'd4, templates_written[1], response);
+        responded = 1;
+        response_time = $realtime;
+      end
+      begin
+        @(negedge aclk);
+        @(negedge aclk);
+        #(period_axi / 4.0);
+        if (responded) begin
+          fail("window write ended before rst_n fell, so its reset case was not exercised");
+        end
+        rst_n = 1'b0;
+        reset_time = $realtime;
+      end
+    join
+    if (response != SLVERR) begin
+      fail($sformatf("window write waiting when rst_n fell: response %0d, expected SLVERR", response));
+    end
+    note($sformatf("window write waiting at rst_n: response %0d after %0.1f aclk cycles", response,
+                   (response_time - reset_time) / period_axi));
+    if (response_time - reset_time > 16.0 * period_axi) begin
+      fail($sformatf("window write ended %0.1f aclk cycles after rst_n fell, more than 16",
+                     (response_time - reset_time) / period_axi));
+    end
+    aclk_cycles(4);
+    rst_n = 1'b1;
+    wait_core_ready(20, "after rst_n during a window write");
+    reset_shadow();
+    reg_expect(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after rst_n during a window write");
+    reg_read(TEMPLATE_BASE + 13'd4, data);
+    if (data != templates_written[1]) begin
+      fail($sformatf("template word 1 reads %08h after rst_n, wrote %08h", data, templates_written[1]));
+    end
+  endtask
+
+  task automatic run_reset_axi();
+    bit loaded;
+    int response;
+    int reset_beat;
+    logic [31:0] status;
+
+    ready_mode = READY_HIGH;
+    load_case("workload_wb", loaded);
+    if (!loaded) begin
+      return;
+    end
+    configure_case(1);
+    reg_write(ADDR_IRQ_ENABLE, 32'h5);
+    start_traffic(0);
+    reset_beat = burst_start(0) + 200;
+    wait_cycles_until_beats(reset_beat, 3 * case_sample_count + 20000, "aresetn point");
+
+    // a write and a read left with their responses waiting when aresetn falls
+    hold_responses();
+    aresetn = 1'b0;
+    aclk_cycles(2);
+    axi_quiet_check = 1;
+    core_cycles(200);
+    @(negedge aclk);
+    aresetn = 1'b1;
+
+    // an access from the first aclk cycle after the release; the outputs
+    // stay low until the third edge
+    fork
+      axi_write_timed(ADDR_IRQ_ENABLE, 32'h7, 4'hF, 0, 0, response);
+      begin
+        aclk_cycles(3);
+        axi_quiet_check = 0;
+      end
+    join
+    if (response != OKAY) begin
+      fail($sformatf("write in the first cycle after aresetn: response %0d, expected OKAY", response));
+    end
+    update_shadow(ADDR_IRQ_ENABLE, 32'h7, 4'hF);
+    reg_read(ADDR_STATUS, status);
+    if (status[1:0] != {case_narrowband, 1'b1}) begin
+      fail($sformatf("STATUS %08h after aresetn, the core should still run", status));
+    end
+    check_configuration("configuration after aresetn");
+    wait_case_end("across aresetn");
+    check_case_counters(0, 0, 0, "across aresetn");
+    aclk_cycles(2);
+    if (irq != 1'b1) begin
+      fail("irq low with BURST_DONE set and enabled");
+    end
+    beat_mode = BEATS_NONE;
+  endtask
+
+  // bready and rready stay low, so BVALID and RVALID are both high at the end
+  task automatic hold_responses();
+    bit write_waiting;
+    bit read_waiting;
+    bit aw_taken;
+    bit w_taken;
+    bit ar_taken;
+    s_axi_awaddr = ADDR_IRQ_ENABLE;
+    s_axi_wdata = 32'h5;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = ADDR_BURST_COUNT;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    write_waiting = 0;
+    read_waiting = 0;
+    aw_taken = 0;
+    w_taken = 0;
+    ar_taken = 0;
+    for (int cycle = 0; cycle < 40 && !(write_waiting && read_waiting); cycle++) begin
+      @(negedge aclk);
+      s_axi_awvalid = !aw_taken;
+      s_axi_wvalid = !w_taken;
+      s_axi_arvalid = !ar_taken;
+      #(SETTLE_NS);
+      aw_taken = aw_taken || (s_axi_awready && s_axi_awvalid);
+      w_taken = w_taken || (s_axi_wready && s_axi_wvalid);
+      ar_taken = ar_taken || (s_axi_arready && s_axi_arvalid);
+      write_waiting = s_axi_bvalid;
+      read_waiting = s_axi_rvalid;
+    end
+    @(negedge aclk);
+    if (!(s_axi_bvalid && s_axi_rvalid)) begin
+      fail($sformatf("write and read held: BVALID %0d RVALID %0d, expected both waiting", s_axi_bvalid, s_axi_rvalid));
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+  endtask
+
+  task automatic run_mode_switch();
+    bit loaded;
+    int switch_beat;
+
+    // wideband to narrowband in mid-burst
+    ready_mode = READY_HIGH;
+    load_case("workload_wb", loaded);
+    if (!loaded) begin
+      return;
+    end
+    configure_case(1);
+    start_traffic(0);
+    switch_beat = burst_start(0) + 200;
+    wait_cycles_until_beats(switch_beat, 3 * case_sample_count + 20000, "switch point");
+    abort_burst(CTRL_ENABLE | CTRL_NARROWBAND, "switch to narrowband");
+
+    // narrowband traffic, then back to wideband in mid-burst
+    load_case("narrowband", loaded);
+    if (!loaded) begin
+      return;
+    end
+    configure_case(1);
+    start_traffic(0);
+    switch_beat = burst_start(0) + 100;
+    wait_cycles_until_beats(switch_beat, 3 * case_sample_count + 20000, "switch back point");
+    abort_burst(CTRL_ENABLE, "switch to wideband");
+
+    // a whole wideband burst, then a disable in mid-burst
+    load_case("timing_early", loaded);
+    if (!loaded) begin
+      return;
+    end
+    configure_case(1);
+    start_traffic(0);
+    switch_beat = burst_start(1) + 100;
+    wait_cycles_until_beats(switch_beat, 3 * case_sample_count + 20000, "disable point");
+    abort_burst(32'h0, "disable");
+    reg_expect(ADDR_BURST_COUNT, base_bursts + 1, 32'hFFFF_FFFF, "BURST_COUNT after one burst and an abort");
+  endtask
+
+  // with rx_ready low the replay stops once the sixteen-beat queue has room
+  // for no more chips, so the queue and the port register hold at most 17
+  function automatic void check_queued_beats(input string what);
+    if (expect_index - stall_index > 17) begin
+      fail($sformatf("%s: %0d beats (from beat %0d) came out after rx_ready fell, the queue and port hold 17",
+                     what, expect_index - stall_index, stall_index));
+    end
+  endfunction
+
+  // ready is held low across a switch, so every beat is judged on the
+  // clock that carries it
+  task automatic abort_burst(input logic [31:0] control, input string what);
+    logic [31:0] aborts;
+    bit narrowband;
+    narrowband = control[1];
+    ready_mode = READY_LOW;
+    stall_index = expect_index;
+    core_cycles(2);
+    send_enable = 0;
+    error_end_allowed = 1;
+    reg_write(ADDR_CTRL, control);
+    if (narrowband != use_nb) begin
+      wait_status_bits({30'h0, narrowband, 1'b0}, 32'h2, 400, what);
+      use_nb = narrowband;
+      core_cycles(16);
+    end
+    ready_mode = READY_HIGH;
+    for (int cycle = 0; cycle < 2000 && beat_mode == BEATS_CHECK; cycle++) begin
+      @(core_tick);
+    end
+    if (beat_mode == BEATS_CHECK) begin
+      fail($sformatf("%s: no error beat after %0d beats of case %s", what, expect_index, case_name));
+    end else begin
+      note($sformatf("%s: error beat after beat %0d of case %s", what, expect_index, case_name));
+      check_queued_beats(what);
+    end
+    core_cycles(200);
+    error_end_allowed = 0;
+    beat_mode = BEATS_NONE;
+    reg_read(ADDR_ABORT_COUNT, aborts);
+    if (aborts != base_aborts + 1) begin
+      fail($sformatf("%s: ABORT_COUNT %0d, expected %0d", what, aborts, base_aborts + 1));
+    end
+    reg_expect(ADDR_IRQ_STATUS, IRQ_ABORT, IRQ_ABORT, {what, ": IRQ_STATUS.ABORT"});
+    reg_expect(ADDR_OVERFLOW_COUNT, base_overflows, 32'hFFFF_FFFF, {what, ": OVERFLOW_COUNT"});
+    wait_status({30'h0, narrowband, control[0]}, 400, {what, ": STATUS afterwards"});
+  endtask
+
+  task automatic run_overflow();
+    bit loaded;
+    int stall_beat;
+    logic [31:0] data;
+
+    // a lag of about 1,600 samples is kept up with
+    ready_mode = READY_HIGH;
+    load_case("workload_wb", loaded);
+    if (!loaded) begin
+      return;
+    end
+    configure_case(1);
+    start_traffic(0);
+    stall_beat = burst_start(0) + 50;
+    wait_cycles_until_beats(stall_beat, 3 * case_sample_count + 20000, "first stall point");
+    ready_mode = READY_LOW;
+    core_cycles(1000);
+    ready_mode = READY_HIGH;
+    wait_case_end("lag of 1,600 samples");
+    check_case_counters(0, 0, 0, "lag of 1,600 samples");
+
+    // a lag beyond 2,040 samples ends the burst
+    reg_write(ADDR_CTRL, case_narrowband ? CTRL_NARROWBAND : 32'h0);
+    read_counter_base();
+    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    reg_write(ADDR_CTRL, CTRL_ENABLE | (case_narrowband ? CTRL_NARROWBAND : 32'h0));
+    wait_status({30'h0, case_narrowband, 1'b1}, 400, "restart for the overflow");
+    error_end_allowed = 1;
+    start_traffic(0);
+    wait_cycles_until_beats(stall_beat, 3 * case_sample_count + 20000, "second stall point");
+    ready_mode = READY_LOW;
+    stall_index = expect_index;
+    core_cycles(1650);
+    send_enable = 0;
+    core_cycles(150);
+    ready_mode = READY_HIGH;
+    for (int cycle = 0; cycle < 2000 && beat_mode == BEATS_CHECK; cycle++) begin
+      @(core_tick);
+    end
+    if (beat_mode == BEATS_CHECK) begin
+      fail("no error beat after the replay fell 2,040 samples behind");
+    end else begin
+      note($sformatf("overflow: error beat after beat %0d of case %s", expect_index, case_name));
+      check_queued_beats("overflow");
+    end
+    core_cycles(400);
+    error_end_allowed = 0;
+    beat_mode = BEATS_NONE;
+    reg_expect(ADDR_OVERFLOW_COUNT, base_overflows + 1, 32'hFFFF_FFFF, "OVERFLOW_COUNT after a lag of 2,040");
+    reg_expect(ADDR_ABORT_COUNT, base_aborts, 32'hFFFF_FFFF, "ABORT_COUNT after a lag of 2,040");
+    reg_expect(ADDR_BURST_COUNT, base_bursts, 32'hFFFF_FFFF, "BURST_COUNT after a lag of 2,040");
+    reg_read(ADDR_IRQ_STATUS, data);
+    if (!data[1]) begin
+      fail($sformatf("IRQ_STATUS %08h after an overflow, OVERFLOW clear", data));
+    end
+
+    // expired and dropped descriptors
+    run_queue();
+  endtask
+
+  // a first burst of 2,000 chips outlives the next three: two expire while
+  // they wait and the third finds the queue full
+  task automatic run_queue();
+    bit loaded;
+    int model_chips;
+    int padded;
+    logic [31:0] doppler [4];
+    logic [55:0] first_beats [4];
+
+    ready_mode = READY_HIGH;
+    load_case("workload_wb", loaded);
+    if (!loaded) begin
+      return;
+    end
+    if (case_counts[3] != 32'd4) begin
+      fail($sformatf("queue run needs four bursts in workload_wb, it has %0d", case_counts[3]));
+      return;
+    end
+    for (int burst = 0; burst < 4; burst++) begin
+      doppler[burst] = case_expected[burst_start(burst)][51:20];
+    end
+    model_chips = burst_start(1);
+
+    // the long burst: the model's chips, then flags and Doppler word alone
+    for (int chip = 1999; chip >= 0; chip--) begin
+      if (chip < model_chips) begin
+        case_expected[chip][53] = 1'b0;
+      end else begin
+        case_expected[chip] = {4'b0000, doppler[0], 20'h0};
+        expected_mask[chip] = {4'hF, 32'hFFFF_FFFF, 20'h0};
+      end
+    end
+    case_expected[1999][53] = 1'b1;
+    case_expected[2000] = {4'b1011, doppler[1], 20'h0};
+    case_expected[2001] = {4'b1011, doppler[2], 20'h0};
+    case_beat_count = 2002;
+
+    // zeros after the case keep the long replay fed
+    padded = case_sample_count + 3000;
+    for (int index = case_sample_count; index < padded; index++) begin
+      case_samples[index] = 24'h0;
+    end
+    case_sample_count = padded;
+
+    burst_chips_override = 2000;
+    configure_case(1);
+    start_traffic(0);
+    wait_case_end("long first burst");
+    reg_expect(ADDR_BURST_COUNT, base_bursts + 1, 32'hFFFF_FFFF, "BURST_COUNT after the long burst");
+    reg_expect(ADDR_OVERFLOW_COUNT, base_overflows + 3, 32'hFFFF_FFFF, "OVERFLOW_COUNT: two expired, one dropped");
+    reg_expect(ADDR_ABORT_COUNT, base_aborts, 32'hFFFF_FFFF, "ABORT_COUNT after the long burst");
+    reg_expect(ADDR_LAST_DOPPLER, doppler[0], 32'hFFFF_FFFF, "LAST_DOPPLER after the long burst");
+    reg_expect(ADDR_IRQ_STATUS, IRQ_BURST_DONE | IRQ_OVERFLOW, IRQ_BURST_DONE | IRQ_OVERFLOW | IRQ_ABORT,
+               "IRQ_STATUS after the long burst");
+    beat_mode = BEATS_NONE;
+
+    // BURST_CHIPS of zero gives one chip a burst
+    load_case("workload_wb", loaded);
+    for (int burst = 0; burst < 4; burst++) begin
+      first_beats[burst] = case_expected[burst_start(burst)];
+    end
+    for (int burst = 0; burst < 4; burst++) begin
+      case_expected[burst] = first_beats[burst] | (56'h1 << 53);
+    end
+    case_beat_count = 4;
+    burst_chips_override = 0;
+    configure_case(0);
+    start_traffic(0);
+    wait_case_end("BURST_CHIPS of zero");
+    check_case_counters(0, 0, 0, "BURST_CHIPS of zero");
+    beat_mode = BEATS_NONE;
+    burst_chips_override = -1;
+  endtask
+
+  // two combs of 64 equal samples, four apart, the second turned by 90
+  // degrees and s samples later. With THRESHOLD at the full correlation, lane 0
+  // crosses only where a comb fills all 64 taps, so each pair is accepted with
+  // spacing s and the single chip of its burst reads only zeros.
+  task automatic run_spacing();
+    int gaps [5];
+    int period;
+    int position;
+    int pairs;
+    int magnitude;
+    int partial;
+    longint first_re;
+    longint first_im;
+    longint second_re;
+    longint second_im;
+    logic [31:0] bursts;
+    logic [31:0] false_alarms;
+    gaps = '{0, 4, 8, 12, 15};
+    ready_mode = READY_HIGH;
+    write_test_templates();
+    magnitude = full_magnitude(0, test_phase(0), 1280, -768);
+    tap_correlation(0, test_phase(0), 1280, -768, 0, 63, first_re, first_im);
+    tap_correlation(0, test_phase(0), -768, -1280, 0, 63, second_re, second_im);
+    for (int taps = 1; taps < 64; taps++) begin
+      tap_correlation(0, test_phase(0), 1280, -768, 64 - taps, 63, first_re, first_im);
+      partial = int'(first_re * first_re + first_im * first_im);
+      tap_correlation(0, test_phase(0), 1280, -768, 0, taps - 1, first_re, first_im);
+      if (partial >= magnitude || int'(first_re * first_re + first_im * first_im) >= magnitude) begin
+        fail($sformatf("bench: a comb with %0d taps reaches the threshold", taps));
+      end
+    end
+    tap_correlation(0, test_phase(0), 1280, -768, 0, 63, first_re, first_im);
+
+    foreach (gaps[index]) begin
+      period = 256 + 4 * gaps[index];
+      position = 20;
+      pairs = 0;
+      for (int sample = 0; sample < SAMPLES_MAX; sample++) begin
+        case_samples[sample] = 24'h0;
+      end
+      for (int spacing = period - 8; spacing <= period + 8; spacing++) begin
+        if (spacing % 4 == 0 && spacing < 253) begin
+          continue;
+        end
+        for (int tap = 0; tap < 64; tap++) begin
+          case_samples[position + 4 * tap] = {12'hD00, 12'h500};
+          case_samples[position + spacing + 4 * tap] = {12'hB00, 12'hD00};
+        end
+        case_expected[pairs] = {4'b0011, doppler_word(second_re * first_re + second_im * first_im,
+                                                      second_im * first_re - second_re * first_im, spacing), 20'h0};
+        expected_mask[pairs] = {56{1'b1}};
+        pairs++;
+        position += period + 300;
+      end
+      case_name = $sformatf("comb pairs at GAP_CHIPS %0d", gaps[index]);
+      case_sample_count = position + 100;
+      case_beat_count = pairs;
+
+      reg_write(ADDR_CTRL, 32'h0);
+      wait_status(32'h0, 100, case_name);
+      reg_write(ADDR_THRESHOLD, 32'(magnitude));
+      reg_write(ADDR_SYNC, 32'h0000_0110 | 32'(gaps[index]));
+      reg_write(ADDR_TEMPLATE_PHASE, 32'(test_phase(0) | (test_phase(1) << 2)));
+      reg_write(ADDR_BURST_CHIPS, 32'd1);
+      reg_write(ADDR_TIMING_PHASE, 32'h0);
+      reg_read(ADDR_BURST_COUNT, bursts);
+      reg_read(ADDR_FALSE_ALARM_COUNT, false_alarms);
+      reg_write(ADDR_CTRL, CTRL_ENABLE);
+      wait_status(32'h1, 400, case_name);
+      start_traffic(0);
+      wait_case_end(case_name);
+      beat_mode = BEATS_NONE;
+      reg_expect(ADDR_BURST_COUNT, bursts + 32'(pairs), 32'hFFFF_FFFF, {case_name, ": BURST_COUNT"});
+      reg_expect(ADDR_FALSE_ALARM_COUNT, false_alarms, 32'hFFFF_FFFF, {case_name, ": FALSE_ALARM_COUNT"});
+      reg_expect(ADDR_LAST_DOPPLER, case_expected[pairs - 1][51:20], 32'hFFFF_FFFF, {case_name, ": LAST_DOPPLER"});
+    end
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    int response;
+    int write_response;
+    int read_response;
+    logic [31:0] old_word;
+    logic [12:0] address;
+
+    // identity and reset values
+    reset_shadow();
+    check_reset_values("reset value", 1);
+
+    // every writable register, whole words and single bytes
+    for (int index = 2; index <= 12; index++) begin
+      if (index == 3 || index == 11 || index == 2) begin
+        continue;
+      end
+      pattern = 32'hA5C3_5A3C ^ (32'h0101_0101 * index);
+      reg_write(13'(4 * index), pattern);
+      reg_expect(13'(4 * index), pattern & register_writable(index), register_judged(index), "written value");
+      for (int lane = 0; lane < 4; lane++) begin
+        write_expect(13'(4 * index), ~pattern, 4'(1 << lane), OKAY, "byte write");
+        update_shadow(13'(4 * index), ~pattern, 4'(1 << lane));
+        reg_expect(13'(4 * index), register_shadow[index], register_judged(index), $sformatf("byte %0d", lane));
+      end
+      write_expect(13'(4 * index), pattern, 4'h0, OKAY, "write without strobes");
+      reg_expect(13'(4 * index), register_shadow[index], register_judged(index), "write without strobes");
+    end
+
+    // read-only registers and holes
+    for (int index = 0; index < REGISTERS; index++) begin
+      if (register_read_only(index)) begin
+        write_expect(13'(4 * index), 32'hFFFF_FFFF, 4'hF, SLVERR, "write to a read-only register");
+      end
+    end
+    reset_shadow();
+    for (int index = 4; index <= 12; index++) begin
+      if (index != 11) begin
+        reg_write(13'(4 * index), register_reset(index));
+      end
+    end
+    check_reset_values("after writes to read-only registers", 0);
+    read_expect_response(13'h048, SLVERR, "register hole");
+    read_expect_response(13'h3FC, SLVERR, "register hole");
+    write_expect(13'h048, 32'h1, 4'hF, SLVERR, "register hole");
+    read_expect_response(TEMPLATE_BASE + 13'(LANES * 13'h400), SLVERR, "lane window beyond LANES");
+    write_expect(TEMPLATE_BASE + 13'(LANES * 13'h400) + 13'h10, 32'h1, 4'hF, SLVERR, "lane window beyond LANES");
+    read_expect_response(13'h1FFC, SLVERR, "top of the address space");
+    reg_expect(ADDR_ID + 13'h3, 32'h4B425258, 32'hFFFF_FFFF, "ID with address bits [1:0] set");
+
+    // window words, strobes and the low address bits
+    old_word = 32'h1357_9BDF;
+    reg_write(TABLE_BASE + 13'h10, old_word);
+    reg_expect(TABLE_BASE + 13'h10, old_word, 32'hFFFF_FFFF, "table word");
+    write_expect(TABLE_BASE + 13'h10, 32'hFFFF_FFFF, 4'b0100, OKAY, "table byte write");
+    reg_expect(TABLE_BASE + 13'h10, 32'h13FF_9BDF, 32'hFFFF_FFFF, "table byte write");
+    reg_write(TEMPLATE_BASE + 13'h400 + 13'h3FC, 32'h8765_4321);
+    reg_expect(TEMPLATE_BASE + 13'h400 + 13'h3FC, 32'h8765_4321, 32'hFFFF_FFFF, "last word of lane 1");
+    for (int lane = 0; lane < LANES; lane++) begin
+      address = TEMPLATE_BASE + 13'(lane * 13'h400) + 13'h20;
+      reg_write(address, 32'h1357_9BDF);
+      write_expect(address, 32'hFFFF_FFFF, 4'b0010, OKAY, "template byte write");
+      reg_expect(address, 32'h1357_FFDF, 32'hFFFF_FFFF, $sformatf("lane %0d template byte 1", lane));
+      write_expect(address, 32'h0, 4'b1001, OKAY, "template byte write");
+      reg_expect(address, 32'h0057_FF00, 32'hFFFF_FFFF, $sformatf("lane %0d template bytes 3 and 0", lane));
+    end
+
+    // write and read of one address in the same cycle
+    data = 32'h0;
+    fork
+      axi_write_timed(ADDR_THRESHOLD, 32'h0001_2345, 4'hF, 0, 0, write_response);
+      axi_read_timed(ADDR_THRESHOLD, 0, data, read_response);
+    join
+    if (write_response != OKAY || read_response != OKAY || data != 32'h0001_2345) begin
+      fail($sformatf("same-cycle write and read of THRESHOLD: responses %0d %0d, read %08h, expected the new 00012345",
+                     write_response, read_response, data));
+    end
+    fork
+      axi_write_timed(TABLE_BASE + 13'h20, 32'hCAFE_F00D, 4'hF, 0, 0, write_response);
+      axi_read_timed(TABLE_BASE + 13'h20, 0, data, read_response);
+    join
+    if (write_response != OKAY || read_response != OKAY || data != 32'hCAFE_F00D) begin
+      fail($sformatf("same-cycle write and read of a table word: responses %0d %0d, read %08h",
+                     write_response, read_response, data));
+    end
+
+    // address before data and data before address
+    axi_write_timed(ADDR_TIMING_PHASE, 32'h00AB_CDEF, 4'hF, 0, 5, response);
+    if (response != OKAY) begin
+      fail($sformatf("AW before W: response %0d", response));
+    end
+    reg_expect(ADDR_TIMING_PHASE, 32'h00AB_CDEF, 32'hFFFF_FFFF, "AW before W");
+    axi_write_timed(ADDR_TIMING_PHASE, 32'h0012_3456, 4'hF, 6, 0, response);
+    if (response != OKAY) begin
+      fail($sformatf("W before AW: response %0d", response));
+    end
+    reg_expect(ADDR_TIMING_PHASE, 32'h0012_3456, 32'hFFFF_FFFF, "W before AW");
+    axi_write_timed(TABLE_BASE + 13'h24, 32'h0BAD_BEEF, 4'hF, 3, 0, response);
+    reg_expect(TABLE_BASE + 13'h24, 32'h0BAD_BEEF, 32'hFFFF_FFFF, "table word, W before AW");
+    reg_write(ADDR_TIMING_PHASE, 32'h0);
+    reg_write(ADDR_THRESHOLD, register_reset(4));
+
+    // a write leaves every other register alone, whatever its channel order
+    reg_write(ADDR_TIMING_STEP, 32'h0055_AA55);
+    write_ordered(ADDR_THRESHOLD, 32'h0000_0777, 4, 0);
+    write_ordered(ADDR_BURST_CHIPS, 32'h0000_0123, 0, 4);
+    write_ordered(ADDR_LOOP_GAIN, 32'h0000_0305, 2, 0);
+    write_ordered(ADDR_IRQ_ENABLE, 32'h0000_0000, 0, 2);
+    check_configuration("after writes in either channel order");
+
+    // window access while enabled
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    write_expect(TABLE_BASE + 13'h10, 32'h0, 4'hF, SLVERR, "table write while enabled");
+    read_expect_response(TABLE_BASE + 13'h10, SLVERR, "table read while enabled");
+    write_expect(TEMPLATE_BASE, 32'h0, 4'hF, SLVERR, "template write while enabled");
+    wait_status(32'h1, 400, "enable with reset values");
+    read_expect_response(TEMPLATE_BASE + 13'h404, SLVERR, "template read while running");
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_status(32'h0, 100, "disable");
+    reg_expect(TABLE_BASE + 13'h10, 32'h13FF_9BDF, 32'hFFFF_FFFF, "table word after refused writes");
+
+    // a fabric reset in the middle of a window write
+    window_write_under_aresetn();
+
+    // lane selection and template phase
+    lane_selection();
+
+    // a burst from one strong sample, with the shortest peak spacing
+    doppler_from_one_sample();
+
+    // interrupt from one false alarm
+    false_alarm_interrupt();
+  endtask
+
+  // Doppler word from two peak values and their spacing
+  function automatic logic [31:0] doppler_word(input longint zr, input longint zi, input int spacing);
+    longint x;
+    longint y;
+    longint z;
+    longint next_x;
+    longint step;
+    longint angle;
+    longint reciprocal;
+    if (zr < 0) begin
+      x = -zr;
+      y = -zi;
+      z = 64'sd1 << 23;
+    end else begin
+      x = zr;
+      y = zi;
+      z = 0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      step = longint'($floor(16777216.0 * $atan(1.0 / real'(64'sd1 << i)) / (2.0 * 3.14159265358979323846) + 0.5));
+      if (y >= 0) begin
+        next_x = x + (y >>> i);
+        y = y - (x >>> i);
+        z = z + step;
+      end else begin
+        next_x = x - (y >>> i);
+        y = y + (x >>> i);
+        z = z - step;
+      end
+      x = next_x;
+    end
+    angle = z & 64'hFF_FFFF;
+    if (angle >= (64'sd1 << 23)) begin
+      angle = angle - (64'sd1 << 24);
+    end
+    reciprocal = ((64'sd1 << 24) + longint'(spacing) / 2) / longint'(spacing);
+    return 32'((angle * reciprocal + (64'sd1 << 15)) >>> 16);
+  endfunction
+
+  // sign of template word 4c + p of a lane, as the lane's reference holds it
+  function automatic longint template_sign(input int lane, input int chip, input int phase, input bit imaginary);
+    logic [31:0] word;
+    word = templates_written[lane * 256 + 4 * chip + phase];
+    return (imaginary ? word[31] : word[15]) ? -1 : 1;
+  endfunction
+
+  // one sample of 7 + j7 after rounding crosses at tap 63 (n1) and again at
+  // tap 1, 248 samples later, inside the window of GAP_CHIPS 0. The replay
+  // then reads only zeros, so every chip is zero.
+  task automatic doppler_from_one_sample();
+    localparam int PHASE = 3;
+    localparam int CHIPS = 8;
+    longint first_re;
+    longint first_im;
+    longint second_re;
+    longint second_im;
+    logic [31:0] doppler;
+    logic [31:0] bursts;
+    logic [31:0] false_alarms;
+    first_re = 7 * (template_sign(0, 63, PHASE, 0) + template_sign(0, 63, PHASE, 1));
+    first_im = 7 * (template_sign(0, 63, PHASE, 0) - template_sign(0, 63, PHASE, 1));
+    second_re = 7 * (template_sign(0, 1, PHASE, 0) + template_sign(0, 1, PHASE, 1));
+    second_im = 7 * (template_sign(0, 1, PHASE, 0) - template_sign(0, 1, PHASE, 1));
+    doppler = doppler_word(second_re * first_re + second_im * first_im,
+                           second_im * first_re - second_re * first_im, 248);
+
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_status(32'h0, 100, "one strong sample");
+    reg_write(ADDR_THRESHOLD, 32'd100);
+    reg_write(ADDR_SYNC, 32'h0000_0110);
+    reg_write(ADDR_TEMPLATE_PHASE, 32'(PHASE));
+    reg_write(ADDR_BURST_CHIPS, 32'(CHIPS));
+    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    reg_read(ADDR_BURST_COUNT, bursts);
+    reg_read(ADDR_FALSE_ALARM_COUNT, false_alarms);
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    wait_status(32'h1, 400, "one strong sample");
+
+    for (int index = 0; index < 720; index++) begin
+      case_samples[index] = index == 300 ? {12'h7FF, 12'h7FF} : 24'h0;
+    end
+    for (int chip = 0; chip < CHIPS; chip++) begin
+      case_expected[chip] = {1'b0, chip >= 4, chip == CHIPS - 1, chip == 0, doppler, 20'h0};
+      expected_mask[chip] = {56{1'b1}};
+    end
+    case_name = "one strong sample";
+    case_sample_count = 720;
+    case_beat_count = CHIPS;
+    start_traffic(0);
+    wait_case_end("one strong sample");
+    beat_mode = BEATS_NONE;
+    reg_expect(ADDR_BURST_COUNT, bursts + 1, 32'hFFFF_FFFF, "one strong sample: BURST_COUNT");
+    reg_expect(ADDR_FALSE_ALARM_COUNT, false_alarms, 32'hFFFF_FFFF, "one strong sample: FALSE_ALARM_COUNT");
+    reg_expect(ADDR_LAST_DOPPLER, doppler, 32'hFFFF_FFFF, "one strong sample: LAST_DOPPLER");
+    if (ddc_gain_hold) begin
+      fail("one strong sample: ddc_gain_hold high after the burst");
+    end
+    note($sformatf("one strong sample: Doppler word %08h at spacing 248", doppler));
+    reg_write(ADDR_CTRL, 32'h0);
+  endtask
+
+  task automatic write_ordered(input logic [12:0] address, input logic [31:0] data, input int aw_delay,
+                               input int w_delay);
+    int response;
+    axi_write_timed(address, data, 4'hF, aw_delay, w_delay, response);
+    if (response != OKAY) begin
+      fail($sformatf("write of %08h to %03h with AW after %0d and W after %0d cycles: response %0d",
+                     data, address, aw_delay, w_delay, response));
+    end
+    update_shadow(address, data, 4'hF);
+  endtask
+
+  // lane k's template holds +1 at every chip of its target phase and
+  // alternating signs at the other phases, so a long run of equal samples
+  // crosses the threshold only in a lane that took its target phase
+  task automatic write_test_templates();
+    logic [15:0] value;
+    reg_write(ADDR_CTRL, 32'h0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int entry = 0; entry < 256; entry++) begin
+        value = (entry % 4 == test_phase(lane) || (entry / 4) % 2 == 0) ? 16'd1000 : -16'sd1000;
+        templates_written[lane * 256 + entry] = {value, value};
+      end
+      templates_written[lane * 256 + 4 * 63 + test_phase(lane)] = {16'd1000, -16'sd1000};
+      for (int entry = 0; entry < 256; entry++) begin
+        reg_write(TEMPLATE_BASE + 13'(lane * 13'h400 + 4 * entry), templates_written[lane * 256 + entry]);
+      end
+    end
+    windows_known = 0;
+  endtask
+
+  function automatic int test_phase(input int lane);
+    return lane == 0 ? 3 : 0;
+  endfunction
+
+  task automatic lane_selection();
+    int target [LANES];
+    int magnitude;
+    target[0] = test_phase(0);
+    target[1] = test_phase(1);
+    write_test_templates();
+    lane_trial(3, 1, 2'b01, {12'h7FF, 12'h7FF}, 100000, 1);
+    lane_trial(2, 0, 2'b10, {12'h7FF, 12'h7FF}, 100000, 1);
+    lane_trial(3, 1, 2'b10, {12'h7FF, 12'h7FF}, 100000, 0);
+    lane_trial(1, 0, 2'b01, {12'h7FF, 12'h7FF}, 100000, 0);
+
+    // the threshold is inclusive and M is exact, rounding of both signs included
+    for (int lane = 0; lane < LANES; lane++) begin
+      magnitude = full_magnitude(lane, target[lane], 1280, -768);
+      lane_trial(target[0], target[1], 2'(1 << lane), {12'hD00, 12'h500}, magnitude, 1);
+      lane_trial(target[0], target[1], 2'(1 << lane), {12'hD00, 12'h500}, magnitude + 1, 0);
+    end
+  endtask
+
+  function automatic int round4(input int component);
+    int rounded;
+    rounded = (component + 128) >>> 8;
+    return rounded > 7 ? 7 : (rounded < -7 ? -7 : rounded);
+  endfunction
+
+  // C of a lane with taps first to last on one sample value
+  function automatic void tap_correlation(input int lane, input int phase, input int sample_i, input int sample_q,
+                                          input int first, input int last, output longint real_part,
+                                          output longint imag_part);
+    real_part = 0;
+    imag_part = 0;
+    for (int chip = first; chip <= last; chip++) begin
+      real_part += template_sign(lane, chip, phase, 0) * round4(sample_i) + template_sign(lane, chip, phase, 1) * round4(sample_q);
+      imag_part += template_sign(lane, chip, phase, 0) * round4(sample_q) - template_sign(lane, chip, phase, 1) * round4(sample_i);
+    end
+  endfunction
+
+  // M of a lane with every tap on one sample value
+  function automatic int full_magnitude(input int lane, input int phase, input int sample_i, input int sample_q);
+    longint real_part;
+    longint imag_part;
+    tap_correlation(lane, phase, sample_i, sample_q, 0, 63, real_part, imag_part);
+    return int'(real_part * real_part + imag_part * imag_part);
+  endfunction
+
+  // a run of 300 equal samples, then zeros past the segment 2 window
+  task automatic lane_trial(input int phase0, input int phase1, input logic [1:0] lanes, input logic [23:0] sample,
+                            input int threshold, input int expected);
+    logic [31:0] false_alarms;
+    logic [31:0] bursts;
+    string what;
+    what = $sformatf("phases %0d and %0d, lanes %02b, threshold %0d", phase0, phase1, lanes, threshold);
+    for (int index = 0; index < 720; index++) begin
+      case_samples[index] = (index >= 10 && index < 310) ? sample : 24'h0;
+    end
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_status(32'h0, 100, what);
+    reg_write(ADDR_THRESHOLD, 32'(threshold));
+    reg_write(ADDR_SYNC, {21'h0, 1'b0, lanes, 8'h1F});
+    reg_write(ADDR_TEMPLATE_PHASE, 32'(phase0 | (phase1 << 2)));
+    reg_read(ADDR_FALSE_ALARM_COUNT, false_alarms);
+    reg_read(ADDR_BURST_COUNT, bursts);
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    wait_status(32'h1, 400, what);
+    beat_mode = BEATS_NONE;
+    send_index = 0;
+    send_count = 720;
+    send_enable = 1;
+    wait (send_index >= send_count);
+    send_enable = 0;
+    core_cycles(100);
+    reg_expect(ADDR_FALSE_ALARM_COUNT, false_alarms + 32'(expected), 32'hFFFF_FFFF, {what, ": FALSE_ALARM_COUNT"});
+    reg_expect(ADDR_BURST_COUNT, bursts, 32'hFFFF_FFFF, {what, ": BURST_COUNT"});
+    if (ddc_gain_hold) begin
+      fail({what, ": ddc_gain_hold high after the window closed"});
+    end
+    reg_write(ADDR_CTRL, 32'h0);
+  endtask
+
+  task automatic window_write_under_aresetn();
+    int response;
+    logic [31:0] data;
+    reg_write(TABLE_BASE + 13'h30, 32'h1111_1111);
+    fork
+      axi_write_timed(TABLE_BASE + 13'h30, 32'h2222_2222, 4'hF, 0, 0, response);
+      begin
+        @(negedge aclk);
+        @(negedge aclk);
+        #(period_axi / 4.0);
+        aresetn = 1'b0;
+      end
+    join
+    if (response != NO_RESPONSE) begin
+      note($sformatf("window write finished with response %0d before aresetn acted", response));
+    end
+    aclk_cycles(4);
+    @(negedge aclk);
+    aresetn = 1'b1;
+    aclk_cycles(3);
+    reg_read(TABLE_BASE + 13'h30, data);
+    if (data != 32'h1111_1111 && data != 32'h2222_2222) begin
+      fail($sformatf("window word %08h after aresetn in a write, neither the old nor the new value", data));
+    end
+  endtask
+
+  // one strong sample gives a crossing with no second segment
+  task automatic false_alarm_interrupt();
+    logic [31:0] false_alarms;
+    logic [31:0] bursts;
+    reg_read(ADDR_FALSE_ALARM_COUNT, false_alarms);
+    reg_read(ADDR_BURST_COUNT, bursts);
+    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    reg_write(ADDR_THRESHOLD, 32'd100);
+    reg_write(ADDR_SYNC, (register_reset(5) & ~32'hF) | 32'hF);
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    wait_status(32'h1, 400, "enable for a false alarm");
+    use_nb = 0;
+    for (int index = 0; index < 400; index++) begin
+      case_samples[index] = index == 10 ? {12'h7FF, 12'h7FF} : 24'h0;
+    end
+    case_name = "single crossing";
+    beat_mode = BEATS_NONE;
+    send_index = 0;
+    send_count = 400;
+    send_enable = 1;
+    wait (send_index >= send_count);
+    send_enable = 0;
+    core_cycles(100);
+    reg_expect(ADDR_FALSE_ALARM_COUNT, false_alarms + 1, 32'hFFFF_FFFF, "one crossing without a second segment");
+    reg_expect(ADDR_IRQ_STATUS, IRQ_FALSE_ALARM, 32'hFFFF_FFFF, "IRQ_STATUS after a false alarm");
+    aclk_cycles(3);
+    if (irq) begin
+      fail("irq high with IRQ_ENABLE clear");
+    end
+    reg_write(ADDR_IRQ_ENABLE, IRQ_FALSE_ALARM);
+    aclk_cycles(3);
+    if (!irq) begin
+      fail("irq low with FALSE_ALARM set and enabled");
+    end
+    reg_write(ADDR_IRQ_ENABLE, IRQ_BURST_DONE | IRQ_OVERFLOW | IRQ_ABORT);
+    aclk_cycles(3);
+    if (irq) begin
+      fail("irq high with only other bits enabled");
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'hF);
+    write_expect(ADDR_IRQ_STATUS, IRQ_FALSE_ALARM, 4'h0, OKAY, "IRQ_STATUS write without strobes");
+    write_expect(ADDR_IRQ_STATUS, ~IRQ_FALSE_ALARM, 4'hF, OKAY, "IRQ_STATUS write of other bits");
+    reg_expect(ADDR_IRQ_STATUS, IRQ_FALSE_ALARM, 32'hFFFF_FFFF, "IRQ_STATUS after writes of zero");
+    aclk_cycles(3);
+    if (!irq) begin
+      fail("irq low before the clear");
+    end
+    write_expect(ADDR_IRQ_STATUS, IRQ_FALSE_ALARM, 4'h1, OKAY, "IRQ_STATUS clear");
+    reg_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after the clear");
+    aclk_cycles(3);
+    if (irq) begin
+      fail("irq high after the clear");
+    end
+    reg_expect(ADDR_BURST_COUNT, bursts, 32'hFFFF_FFFF, "BURST_COUNT after a false alarm");
+    reg_write(ADDR_CTRL, 32'h0);
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    aclk_cycles(12);
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    aclk_cycles(12);
+    wait_core_ready(20, "power-on reset");
+    reset_shadow();
+    watch_enable = 1;
+  endtask
+
+  initial begin
+    clk_wb = 1'b0;
+    clk_nb = 1'b0;
+    aclk = 1'b0;
+    scan_clk = 1'b0;
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h0;
+    ddc_i = 12'h0;
+    ddc_q = 12'h0;
+    ddc_valid = 1'b0;
+    rx_ready = 1'b0;
+    s_axi_awaddr = 13'h0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = 32'h0;
+    s_axi_wstrb = 4'h0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = 13'h0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+
+    failures = 0;
+    printed = 0;
+    test_name = "workload";
+    cases_root = "tests/cases";
+    seed = 1;
+    period_wb = 12.195;
+    period_nb = 20.345;
+    period_axi = 24.39;
+    watchdog_us = 1500;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_wb));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    dump_beats = $test$plusargs("dump_beats");
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
+    if (random_state == 32'h0) begin
+      random_state = 32'h1;
+    end
+
+    case_name = "";
+    case_sample_count = 0;
+    case_beat_count = 0;
+    case_write_count = 0;
+    case_narrowband = 0;
+    burst_chips_override = -1;
+    windows_known = 0;
+    use_nb = 0;
+    core_cycle = 0;
+    send_enable = 0;
+    send_index = 0;
+    send_count = 0;
+    pause_left = 0;
+    gap_rate = 0;
+    gap_previous = 0;
+    junk_valid = 0;
+    ready_mode = READY_HIGH;
+    ready_rate = 256;
+    stall_left = 0;
+    watch_enable = 0;
+    reset_window = 0;
+    beat_mode = BEATS_NONE;
+    expect_index = 0;
+    expect_count = 0;
+    error_end_allowed = 0;
+    beat_mismatches = 0;
+    stall_index = 0;
+    burst_beats = 0;
+    burst_first_cycle = 0;
+    span_cycles = 0;
+    span_chips = 0;
+    hold_valid = 0;
+    hold_beat = 56'h0;
+    valid_cycles_in_reset = 0;
+    gain_hold_in_reset = 0;
+    base_bursts = 32'h0;
+    base_false_alarms = 32'h0;
+    base_overflows = 32'h0;
+    base_aborts = 32'h0;
+    axi_quiet_check = 0;
+    reset_shadow();
+
+    fork
+      run_clock_wb();
+      run_clock_nb();
+      run_aclk();
+      core_engine();
+      axi_monitor();
+      watchdog();
+    join_none
+
+    power_on_reset();
+    case (test_name)
+      "workload": run_workload();
+      "narrowband": run_narrowband();
+      "backpressure": run_backpressure();
+      "gaps": run_gaps();
+      "timing": run_timing();
+      "noise": run_noise();
+      "reset_core": run_reset_core();
+      "reset_axi": run_reset_axi();
+      "mode_switch": run_mode_switch();
+      "axi": run_axi();
+      "overflow": run_overflow();
+      "spacing": run_spacing();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
