@@ -49,7 +49,9 @@ Sample port
 A sample is taken at a rising edge of clk_core with ddc_valid high. Samples
 are dropped while the core is not running (STATUS.RUNNING low), so the host
 starts the sample stream after RUNNING rises. ddc_gain_hold is high while a
-segment 1 peak is held, a burst is queued or a burst is replayed.
+segment 1 peak is held, a burst is queued or a burst is replayed. The replay
+ends when the burst's last chip enters the output queue, so ddc_gain_hold can
+fall while up to 17 beats of the burst still wait at the port.
 
 Soft chip port
 ~~~~~~~~~~~~~~
@@ -82,8 +84,8 @@ register. Fields not listed read as zero and ignore writes.
    0x008    CTRL                RW      0              [0] ENABLE, [1] CLOCK_SELECT (1 = narrowband)
    0x00C    STATUS              RO      0              [0] RUNNING, [1] CLOCK_ACTIVE (1 = clk_nb)
    0x010    THRESHOLD           RW      0x010000       [20:0] detection threshold on M
-   0x014    SYNC                RW      0x0000_0310    [3:0] GAP_CHIPS, [6:4] RATIO,
-                                        (two lanes)    [10:8] LANE_ENABLE (one bit a lane)
+   0x014    SYNC                RW      0x0000_0110    [3:0] GAP_CHIPS, [6:4] RATIO,
+                                        (one lane)     [10:8] LANE_ENABLE (one bit a lane)
    0x018    TEMPLATE_PHASE      RW      0              [2k+1:2k] phase p of lane k
    0x01C    BURST_CHIPS         RW      512            [15:0] beats per burst
    0x020    TIMING_STEP         RW      0x400000       [23:0] nominal NCO step W0
@@ -105,7 +107,11 @@ register. Fields not listed read as zero and ignore writes.
 
 LOOP_GAIN resets to KP = 6 and KI = 2 (0x206), the loop gain of the
 reference model's default configuration, and SYNC to GAP_CHIPS 0, RATIO 1
-and every lane enabled. A template's sign reference is best taken in the
+and every lane enabled (0x10 + (2^LANES - 1) x 0x100). The LANE_ENABLE bit
+and the TEMPLATE_PHASE field of a lane at or beyond LANES read as zero and
+ignore writes. TIMING_STEP must stay below 2^24 / 3 - 2^20 (0x455555), so
+that strobes stay at least three steps apart; a strobe that comes sooner is
+dropped without a chip, and a TIMING_STEP of 0 acts as 1. A template's sign reference is best taken in the
 middle of a chip's frequency pulse (TEMPLATE_PHASE 2 for the model's
 templates), and TIMING_PHASE 0x800000 then puts the strobes on the chip
 centres with chip 4 as the first sync chip.

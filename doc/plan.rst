@@ -56,7 +56,9 @@ through the correction mixer and the timing loop to the output queue.
    ==================  ========================  ===================================================  ==============
 
 LANES (1 to 3) is a parameter of ``brx``. It is set at the first synthesis to
-the value whose logic cell count comes nearest 38,000. SRAMs, clock gates and
+the value whose logic cell count comes nearest 38,000. The first synthesis
+counted 46,843 cells with two lanes and 38,685 with one, so LANES is 1 and
+the block has six SRAMs: four burst banks, the NCO table and one template. SRAMs, clock gates and
 synchronizers are instantiated only through the wrappers ``brx_sram_512x32``,
 ``brx_sram_256x32``, ``brx_clock_gate`` and ``brx_sync``.
 
@@ -315,8 +317,10 @@ Loop filter and step. With the shifts KP and KI of register LOOP_GAIN::
     v_k = sat_21(sat_22(err_k << KP) + (I_k >>> 8))
     W   = W0 - v_k
 
-v is limited to plus or minus 2^20, so with W0 = 2^22 the step stays below a
-third of a turn and two strobes are always at least three steps apart.
+v is limited to plus or minus 2^20, so with W0 below 2^24 / 3 - 2^20 the step
+stays below a third of a turn and two strobes are always at least three steps
+apart. A strobe that comes sooner, which only a larger TIMING_STEP allows, is
+dropped: the NCO wraps as usual but the strobe gives no chip and no update.
 
 The integrator keeps eight fractional bits, so that the integral path can be
 made narrow enough for the detector's noise. The defaults (KP = 6, KI = 2)
@@ -513,17 +517,18 @@ pin edges facing the middle band, with 40 to 60 um channels between
 neighbours and a 10 um halo. The 20 um strip outside each row holds rows with
 taps and the tie cells for port 1, and the west side of every channel stays
 free of soft blockages, because port 0's address and select pins are there.
-The south row (MX) holds the templates at the west, under the lanes, and
+The south row (MX) holds the template at the west, under the lane, and
 burst banks 0 and 1 at the east, at least 20 um clear of the west and east
 core edges. The north row (R0) holds burst banks 2 and 3 at the east. The NCO
-table stands inside the east half of the middle band next to the mixer. With
-three lanes, the third template joins the north row west of bank 2, the block
-has eight SRAMs, and the outline and the north pin span are derived again.
+table stands inside the east half of the middle band next to the mixer. A
+second template would join the south row beside the first; with three lanes,
+the third joins the north row west of bank 2, the block has eight SRAMs, and
+the outline and the north pin span are derived again.
 
 The north pins occupy the western 1,100 um of the north edge, with the clock
 pins at its east end and the clock mux just south of them. The west half of
 the middle band is the acquisition region: input flops at the west pins, the
-window as a horizontal strip, one lane above and one below it, then the peak
+window as a horizontal strip with the lane beside it, then the peak
 detector, the Doppler estimator and the registers near the north pins. The
 east half is the demodulation region: the burst buffer interface between the
 four banks, the mixer around the NCO table, the timing loop, and the output

@@ -10,7 +10,8 @@ import sequencer
 from arith import signed_array
 from peak import PeakDetector
 
-LANES = 2
+LANES = 1
+ALL_LANES = (1 << LANES) - 1
 
 ADDRESS = {
     "CTRL": 0x008,
@@ -25,12 +26,12 @@ ADDRESS = {
 RESET = {
     "CTRL": 0,
     "THRESHOLD": 0x10000,
-    "SYNC": 0x310,
+    "SYNC": 0x010 | ALL_LANES << 8,
     "TEMPLATE_PHASE": 0,
     "BURST_CHIPS": 512,
     "TIMING_STEP": 0x400000,
     "TIMING_PHASE": 0,
-    "LOOP_GAIN": 0x007,
+    "LOOP_GAIN": 0x206,
 }
 
 
@@ -41,8 +42,8 @@ class Config:
     threshold: int = 0x10000
     gap_chips: int = 0
     ratio: int = 1
-    lane_enable: int = 0b11
-    template_phase: tuple = (0, 0)
+    lane_enable: int = ALL_LANES
+    template_phase: tuple = (0,) * LANES
     burst_chips: int = 512
     timing_step: int = 0x400000
     timing_phase: int = 0
@@ -84,7 +85,7 @@ class Config:
             threshold=values[ADDRESS["THRESHOLD"]] & 0x1FFFFF,
             gap_chips=sync & 0xF,
             ratio=sync >> 4 & 0x7,
-            lane_enable=sync >> 8 & 0x7,
+            lane_enable=sync >> 8 & ALL_LANES,
             template_phase=tuple(phases >> (2 * k) & 0x3 for k in range(LANES)),
             burst_chips=values[ADDRESS["BURST_CHIPS"]] & 0xFFFF,
             timing_step=values[ADDRESS["TIMING_STEP"]] & 0xFFFFFF,

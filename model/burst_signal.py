@@ -27,7 +27,7 @@ def lfsr_chips(seed, count):
 
 
 # lane sync sequences, x^16 + x^14 + x^13 + x^11 + 1, bit 0 as +1
-SYNC_SEEDS = (0x0034, 0x00CB)
+SYNC_SEEDS = (0x0034,)
 SYNC_SEQUENCES = tuple(lfsr_chips(seed, SYNC_CHIPS) for seed in SYNC_SEEDS)
 
 

@@ -131,8 +131,8 @@ def check_spikes(rows):
     expected_alarms = []
     for (burst, descriptor), (spike, crossing, level) in zip(matched(case, found), case.spikes):
         kind, value = spike
-        label = f"{value} samples ahead" if kind == "ahead" else f"one period ahead, lane {value}"
-        if kind == "period":
+        label = f"{value} samples ahead" if kind == "samples" else f"{value} sync period ahead"
+        if kind == "periods":
             expected_alarms.append(crossing + period + 8)
         if descriptor is None:
             rows.append(("R6", label, "burst lost", "found", False))

@@ -15,6 +15,7 @@ CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 TEMPLATE_PHASE = 2
 NOMINAL_PHASE = 0x800000
 QUARTER_CHIP = 0x400000
+NOMINAL_STEP = 0x400000
 PEAK_OFFSET = 4 * (burst_signal.SYNC_CHIPS - 1) + TEMPLATE_PHASE
 AGE_MARGIN = 1700
 SPIKE_LEVEL = 7
@@ -22,7 +23,6 @@ SPIKE_LEVEL = 7
 
 @dataclass
 class BurstPlan:
-    lane: int
     offset_khz: float
     idle: int = 64
     gap: int = None
@@ -41,6 +41,8 @@ class CaseSpec:
     gap_chips: int = 0
     clock_select: int = 0
     timing_phase: int = NOMINAL_PHASE
+    timing_step: int = NOMINAL_STEP
+    data_chips: int = None
     tail: int = 128
     exact_peaks: bool = False
 
@@ -62,52 +64,62 @@ class Case:
 
 CASES = [
     CaseSpec("workload_wb", 11, 15.0, 400, [
-        BurstPlan(0, 40.0, idle=400, fraction=0.25, ppm=20.0),
-        BurstPlan(1, -40.0, idle=32, fraction=0.6, ppm=-20.0),
-        BurstPlan(0, 150.0, idle=32, fraction=0.1),
-        BurstPlan(1, -150.0, idle=32, fraction=0.85, ppm=50.0),
+        BurstPlan(40.0, idle=400, fraction=0.25, ppm=20.0),
+        BurstPlan(-40.0, idle=32, fraction=0.6, ppm=-20.0),
+        BurstPlan(150.0, idle=32, fraction=0.1),
+        BurstPlan(-150.0, idle=32, fraction=0.85, ppm=50.0),
     ]),
     CaseSpec("narrowband", 13, 15.0, 320, [
-        BurstPlan(0, 90.0, idle=400, fraction=0.4),
-        BurstPlan(1, -90.0, idle=64, fraction=0.7),
-        BurstPlan(0, 10.0, idle=64, gap=2),
+        BurstPlan(90.0, idle=400, fraction=0.4),
+        BurstPlan(-90.0, idle=64, fraction=0.7),
+        BurstPlan(10.0, idle=64, gap=2),
     ], clock_select=1),
     CaseSpec("timing_early", 14, 20.0, 520, [
-        BurstPlan(0, 25.0, idle=400, ppm=100.0),
-        BurstPlan(1, -60.0, idle=64, ppm=-100.0),
+        BurstPlan(25.0, idle=400, ppm=100.0),
+        BurstPlan(-60.0, idle=64, ppm=-100.0),
     ], gap_chips=4, timing_phase=NOMINAL_PHASE - QUARTER_CHIP, exact_peaks=True),
     CaseSpec("timing_late", 13, 20.0, 520, [
-        BurstPlan(0, -25.0, idle=400, ppm=-100.0),
-        BurstPlan(1, 60.0, idle=64, ppm=100.0),
+        BurstPlan(-25.0, idle=400, ppm=-100.0),
+        BurstPlan(60.0, idle=64, ppm=100.0),
     ], gap_chips=8, timing_phase=NOMINAL_PHASE + QUARTER_CHIP, exact_peaks=True),
+    CaseSpec("timing_fast", 19, 20.0, 240, [
+        BurstPlan(-45.0, idle=400),
+    ], timing_step=0x440000),
     CaseSpec("noise_spikes", 15, 15.0, 300, [
-        BurstPlan(0, 30.0, idle=400, spike=("ahead", 8)),
-        BurstPlan(1, -60.0, idle=128, spike=("ahead", 12)),
-        BurstPlan(0, 100.0, idle=256, spike=("ahead", 100)),
-        BurstPlan(0, 20.0, idle=600, spike=("period", 0)),
-        BurstPlan(0, -20.0, idle=600, spike=("period", 1)),
+        BurstPlan(30.0, idle=400, spike=("samples", 8)),
+        BurstPlan(-60.0, idle=128, spike=("samples", 12)),
+        BurstPlan(100.0, idle=256, spike=("samples", 100)),
+        BurstPlan(20.0, idle=600, spike=("periods", 1)),
     ]),
     CaseSpec("gap_smallest", 16, 20.0, 300, [
-        BurstPlan(0, 60.0, idle=400),
-        BurstPlan(1, -60.0, idle=64, gap=2),
+        BurstPlan(60.0, idle=400),
+        BurstPlan(-60.0, idle=64, gap=2),
     ]),
     CaseSpec("gap_largest", 17, 20.0, 300, [
-        BurstPlan(0, 0.0, idle=400, gap=12),
-        BurstPlan(1, 50.0, idle=64, gap=14),
-        BurstPlan(0, -50.0, idle=64, gap=16),
-        BurstPlan(1, 20.0, idle=64, gap=14),
+        BurstPlan(0.0, idle=400, gap=12),
+        BurstPlan(50.0, idle=64, gap=14),
+        BurstPlan(-50.0, idle=64, gap=16),
+        BurstPlan(20.0, idle=64, gap=14),
     ], gap_chips=14),
+    CaseSpec("queue_depth", 18, 20.0, 8, [
+        BurstPlan(70.0, idle=400),
+        BurstPlan(-30.0, idle=4),
+        BurstPlan(120.0, idle=4),
+        BurstPlan(-100.0, idle=4),
+        BurstPlan(40.0, idle=4),
+    ], data_chips=4, tail=16),
 ]
 
 
 def base_config(spec):
     return brx_model.Config(
-        templates=[burst_signal.template_words(sync) for sync in burst_signal.SYNC_SEQUENCES],
+        templates=[burst_signal.template_words(sync) for sync in burst_signal.SYNC_SEQUENCES[:brx_model.LANES]],
         table=mixer.default_table(),
         gap_chips=spec.gap_chips,
-        template_phase=(TEMPLATE_PHASE, TEMPLATE_PHASE),
+        template_phase=(TEMPLATE_PHASE,) * brx_model.LANES,
         burst_chips=spec.burst_chips,
         timing_phase=spec.timing_phase,
+        timing_step=spec.timing_step,
         clock_select=spec.clock_select,
     )
 
@@ -117,10 +129,10 @@ def place_bursts(spec, rng):
     cursor = 0.0
     for plan in spec.bursts:
         gap = spec.gap_chips if plan.gap is None else plan.gap
-        data_chips = max(16, spec.burst_chips - 120 - gap)
-        chips = burst_signal.build_chips(rng, burst_signal.SYNC_SEQUENCES[plan.lane], gap, data_chips)
+        data_chips = spec.data_chips or max(16, spec.burst_chips - 120 - gap)
+        chips = burst_signal.build_chips(rng, burst_signal.SYNC_SEQUENCES[0], gap, data_chips)
         start = math.floor(cursor) + plan.idle + plan.fraction
-        burst = burst_signal.Burst(plan.lane, 1e3 * plan.offset_khz, gap, data_chips, start, plan.ppm,
+        burst = burst_signal.Burst(0, 1e3 * plan.offset_khz, gap, data_chips, start, plan.ppm,
                                    phase=rng.uniform(0.0, 2.0 * math.pi), chips=chips)
         bursts.append(burst)
         cursor = start + burst.length
@@ -141,9 +153,9 @@ def local_correlation(signal, pulses, reference, first, last):
     return low, real, imag, magnitude
 
 
-def spike_candidates(kind, ahead):
+def spike_candidates(kind):
     for length in range(18, 49):
-        if kind == "ahead":
+        if kind == "samples":
             for first in range(0, burst_signal.SYNC_CHIPS - length + 1):
                 yield list(range(first, first + length))
         else:
@@ -153,26 +165,21 @@ def spike_candidates(kind, ahead):
 def design_spike(config, signal, burst, plan):
     kind, value = plan.spike
     peak = expected_peak(burst)
-    spike_lane = burst.lane if kind == "ahead" else value
-    ahead = value if kind == "ahead" else 256 + 4 * config.gap_chips
+    ahead = value if kind == "samples" else value * (256 + 4 * config.gap_chips)
     crossing = peak - ahead
-    reference = lane.sign_reference(config.templates[spike_lane], config.template_phase[spike_lane])
-    burst_reference = lane.sign_reference(config.templates[burst.lane], config.template_phase[burst.lane])
-    low, real, imag, magnitude = local_correlation(signal, [], burst_reference, crossing, peak)
+    reference = lane.sign_reference(config.templates[burst.lane], config.template_phase[burst.lane])
+    low, real, imag, magnitude = local_correlation(signal, [], reference, crossing, peak)
     clean = complex(real[peak - low], imag[peak - low])
     best = None
-    for chips in spike_candidates(kind, ahead):
+    for chips in spike_candidates(kind):
         pulse = burst_signal.crossing_pulse(reference, crossing, SPIKE_LEVEL, chips)
-        low, _, _, spike_magnitude = local_correlation(signal, [pulse], reference, crossing, peak)
-        _, real, imag, burst_magnitude = local_correlation(signal, [pulse], burst_reference, crossing, peak)
-        level = spike_magnitude[crossing - low]
+        low, real, imag, magnitude = local_correlation(signal, [pulse], reference, crossing, peak)
+        level = magnitude[crossing - low]
         if not 1.1 * config.threshold <= level <= 1.5 * config.threshold:
             continue
-        if spike_magnitude[crossing - low - 12:crossing - low].max() >= config.threshold:
+        if magnitude[crossing - low - 12:crossing - low].max() >= config.threshold:
             continue
-        if kind == "ahead" and burst_magnitude[crossing - low - 12:crossing - low].max() >= config.threshold:
-            continue
-        if kind == "period" and burst_magnitude[peak - low] <= 1.2 * (level << config.ratio):
+        if kind == "periods" and magnitude[peak - low] <= 1.2 * (level << config.ratio):
             continue
         score = abs(complex(real[peak - low], imag[peak - low]) - clean)
         if best is None or score < best[0]:

@@ -1,5 +1,5 @@
 module brx #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   // clocks and resets
   input  logic        clk_wb,

@@ -1,5 +1,5 @@
 module brx_peak #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

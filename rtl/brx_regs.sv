@@ -1,5 +1,5 @@
 module brx_regs #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   // aclk side
   input  logic                aclk,

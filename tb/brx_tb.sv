@@ -1,6 +1,6 @@
 module brx_tb;
 
-  localparam int LANES = 2;
+  localparam int LANES_MAX = 3;
   localparam int SAMPLES_MAX = 65536;
   localparam int BEATS_MAX = 16384;
   localparam int WRITES_MAX = 256;
@@ -9,6 +9,7 @@ module brx_tb;
 
   // register map
   localparam logic [12:0] ADDR_ID = 13'h000;
+  localparam logic [12:0] ADDR_PARAMS = 13'h004;
   localparam logic [12:0] ADDR_CTRL = 13'h008;
   localparam logic [12:0] ADDR_STATUS = 13'h00C;
   localparam logic [12:0] ADDR_THRESHOLD = 13'h010;
@@ -94,6 +95,7 @@ module brx_tb;
   brx dut (.*);
 
   // run settings
+  int    lanes;
   string test_name;
   string cases_root;
   int    seed;
@@ -112,7 +114,7 @@ module brx_tb;
   logic [55:0] expected_mask [BEATS_MAX];
   logic [47:0] case_writes [WRITES_MAX];
   logic [31:0] case_table [256];
-  logic [31:0] case_templates [LANES * 256];
+  logic [31:0] case_templates [LANES_MAX * 256];
   logic [31:0] case_counts [8];
   string       case_name;
   int          case_sample_count;
@@ -123,7 +125,7 @@ module brx_tb;
 
   // what the windows and registers hold
   logic [31:0] table_written [256];
-  logic [31:0] templates_written [LANES * 256];
+  logic [31:0] templates_written [LANES_MAX * 256];
   bit          windows_known;
   logic [31:0] register_shadow [REGISTERS];
 
@@ -151,6 +153,7 @@ module brx_tb;
   int          stall_index;
   int          burst_beats;
   int          burst_first_cycle;
+  int          burst_last_index;
   longint      span_cycles;
   longint      span_chips;
   bit          hold_valid;
@@ -212,12 +215,16 @@ module brx_tb;
   endfunction
 
   // register properties
+  function automatic logic [31:0] lane_mask();
+    return (32'h1 << lanes) - 1;
+  endfunction
+
   function automatic logic [31:0] register_reset(input int index);
     case (index)
       0: return 32'h4B425258;
-      1: return LANES;
+      1: return 32'(lanes);
       4: return 32'h0001_0000;
-      5: return 32'h0000_0310;
+      5: return 32'h0000_0010 | (lane_mask() << 8);
       7: return 32'd512;
       8: return 32'h0040_0000;
       10: return 32'h0000_0206;
@@ -230,23 +237,14 @@ module brx_tb;
     case (index)
       2: return 32'h0000_0003;
       4: return 32'h001F_FFFF;
-      5: return 32'h0000_037F;
-      6: return (32'h1 << (2 * LANES)) - 1;
+      5: return 32'h0000_007F | (lane_mask() << 8);
+      6: return (32'h1 << (2 * lanes)) - 1;
       7: return 32'h0000_FFFF;
       8: return 32'h00FF_FFFF;
       9: return 32'h00FF_FFFF;
       10: return 32'h0000_0F0F;
       12: return 32'h0000_000F;
       default: return 32'h0;
-    endcase
-  endfunction
-
-  // lane bits beyond LANES are not judged
-  function automatic logic [31:0] register_judged(input int index);
-    case (index)
-      5: return LANES == 2 ? 32'hFFFF_FBFF : 32'hFFFF_FFFF;
-      6: return ~(32'h3 << (2 * LANES));
-      default: return 32'hFFFF_FFFF;
     endcase
   endfunction
 
@@ -410,12 +408,20 @@ module brx_tb;
     if (dump_beats) begin
       $display("beat %0d %014h cycle %0d ready_mode %0d", expect_index, beat, core_cycle, ready_mode);
     end
-    if (!beat[53] && !ddc_gain_hold && !error_end_allowed) begin
-      fail($sformatf("ddc_gain_hold low while beat %0d of a burst is taken", expect_index));
-    end
     if (beat[52]) begin
       burst_first_cycle = core_cycle;
       burst_beats = 0;
+      burst_last_index = expect_index;
+      while (burst_last_index < expect_count - 1 && !case_expected[burst_last_index][53]) begin
+        burst_last_index++;
+      end
+    end
+
+    // the output queue and port hold 17 beats, so with more of the burst to
+    // come its replay is still running
+    if (burst_last_index - expect_index > 16 && !ddc_gain_hold && !error_end_allowed) begin
+      fail($sformatf("ddc_gain_hold low while beat %0d is taken, %0d before the end of its burst",
+                     expect_index, burst_last_index - expect_index));
     end
     burst_beats++;
     if (beat[53]) begin
@@ -609,15 +615,14 @@ module brx_tb;
   task automatic check_configuration(input string what);
     for (int index = 2; index <= 12; index++) begin
       if (index != 3 && index != 11) begin
-        reg_expect(13'(4 * index), register_shadow[index], register_judged(index), what);
+        reg_expect(13'(4 * index), register_shadow[index], 32'hFFFF_FFFF, what);
       end
     end
   endtask
 
-  // reset values are exact, lane bits beyond LANES aside once written
-  task automatic check_reset_values(input string what, input bit exact);
+  task automatic check_reset_values(input string what);
     for (int index = 0; index < REGISTERS; index++) begin
-      reg_expect(13'(4 * index), register_reset(index), exact ? 32'hFFFF_FFFF : register_judged(index), what);
+      reg_expect(13'(4 * index), register_reset(index), 32'hFFFF_FFFF, what);
     end
   endtask
 
@@ -700,7 +705,7 @@ module brx_tb;
     end
     $readmemh({directory, "/regs.hex"}, case_writes);
     $readmemh({directory, "/table.hex"}, case_table);
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lanes; lane++) begin
       $readmemh($sformatf("%s/template%0d.hex", directory, lane), case_templates, lane * 256, lane * 256 + 255);
     end
     last_write = case_writes[case_write_count - 1];
@@ -721,7 +726,7 @@ module brx_tb;
         table_written[entry] = case_table[entry];
       end
     end
-    for (int entry = 0; entry < LANES * 256; entry++) begin
+    for (int entry = 0; entry < lanes * 256; entry++) begin
       if (!windows_known || templates_written[entry] != case_templates[entry]) begin
         address = TEMPLATE_BASE + 13'(4 * entry);
         reg_write(address, case_templates[entry]);
@@ -909,6 +914,36 @@ module brx_tb;
     ready_mode = READY_RANDOM;
     ready_rate = 128;
     run_case("workload_wb", 1);
+    run_queue_depth();
+  endtask
+
+  // with rx_ready low from the start, the first two bursts fill the output
+  // queue, the third and fourth wait in the descriptor queue and the fifth
+  // finds it full. The two waiting ones must leave it in order, each with its
+  // own samples.
+  task automatic run_queue_depth();
+    bit loaded;
+    load_case("queue_depth", loaded);
+    if (!loaded) begin
+      return;
+    end
+    if (case_counts[3] != 32'd5) begin
+      fail($sformatf("queue_depth needs five bursts, it has %0d", case_counts[3]));
+      return;
+    end
+
+    // the fifth burst is dropped, so the fourth ends the case
+    case_beat_count = burst_start(4);
+    case_counts[5] = case_expected[burst_start(3)][51:20];
+    configure_case(1);
+    ready_mode = READY_LOW;
+    start_traffic(0);
+    wait (send_index >= send_count);
+    core_cycles(200);
+    ready_mode = READY_RANDOM;
+    wait_case_end("queue_depth");
+    check_case_counters(-1, 1, 0, "queue_depth");
+    beat_mode = BEATS_NONE;
   endtask
 
   task automatic run_gaps();
@@ -942,11 +977,34 @@ module brx_tb;
     ready_mode = READY_HIGH;
     run_case("timing_early", 1);
     run_case("timing_late", 1);
+    run_case("timing_fast", 1);
   endtask
 
+  // configuration written while the core runs reads back at once but is
+  // taken only at the next start, so the case runs as it was configured
   task automatic run_noise();
+    bit loaded;
     ready_mode = READY_HIGH;
-    run_case("noise_spikes", 1);
+    load_case("noise_spikes", loaded);
+    if (!loaded) begin
+      return;
+    end
+    configure_case(1);
+    reg_write(ADDR_THRESHOLD, 32'h001F_FFFF);
+    reg_write(ADDR_SYNC, 32'h0000_000F);
+    reg_write(ADDR_TEMPLATE_PHASE, 32'h0000_0001);
+    reg_write(ADDR_BURST_CHIPS, 32'd3);
+    reg_write(ADDR_TIMING_STEP, 32'h003F_0000);
+    reg_write(ADDR_TIMING_PHASE, 32'h0012_3456);
+    reg_write(ADDR_LOOP_GAIN, 32'h0000_0101);
+    check_configuration("configuration written while running");
+    start_traffic(0);
+    wait_case_end("noise_spikes");
+    check_case_counters(0, 0, 0, "noise_spikes");
+    if (ddc_gain_hold) begin
+      fail("noise_spikes: ddc_gain_hold high after the case");
+    end
+    beat_mode = BEATS_NONE;
   endtask
 
   task automatic run_reset_core();
@@ -1007,7 +1065,7 @@ module brx_tb;
       fail("rx_valid or ddc_gain_hold high after rst_n");
     end
     reset_shadow();
-    check_reset_values("after rst_n in mid-burst", 1);
+    check_reset_values("after rst_n in mid-burst");
 
     // block reset while a window write waits for the core
     window_write_under_reset();
@@ -1454,7 +1512,7 @@ module brx_tb;
       wait_status(32'h0, 100, case_name);
       reg_write(ADDR_THRESHOLD, 32'(magnitude));
       reg_write(ADDR_SYNC, 32'h0000_0110 | 32'(gaps[index]));
-      reg_write(ADDR_TEMPLATE_PHASE, 32'(test_phase(0) | (test_phase(1) << 2)));
+      reg_write(ADDR_TEMPLATE_PHASE, phase_word(lane_mask()));
       reg_write(ADDR_BURST_CHIPS, 32'd1);
       reg_write(ADDR_TIMING_PHASE, 32'h0);
       reg_read(ADDR_BURST_COUNT, bursts);
@@ -1481,7 +1539,7 @@ module brx_tb;
 
     // identity and reset values
     reset_shadow();
-    check_reset_values("reset value", 1);
+    check_reset_values("reset value");
 
     // every writable register, whole words and single bytes
     for (int index = 2; index <= 12; index++) begin
@@ -1490,14 +1548,14 @@ module brx_tb;
       end
       pattern = 32'hA5C3_5A3C ^ (32'h0101_0101 * index);
       reg_write(13'(4 * index), pattern);
-      reg_expect(13'(4 * index), pattern & register_writable(index), register_judged(index), "written value");
+      reg_expect(13'(4 * index), pattern & register_writable(index), 32'hFFFF_FFFF, "written value");
       for (int lane = 0; lane < 4; lane++) begin
         write_expect(13'(4 * index), ~pattern, 4'(1 << lane), OKAY, "byte write");
         update_shadow(13'(4 * index), ~pattern, 4'(1 << lane));
-        reg_expect(13'(4 * index), register_shadow[index], register_judged(index), $sformatf("byte %0d", lane));
+        reg_expect(13'(4 * index), register_shadow[index], 32'hFFFF_FFFF, $sformatf("byte %0d", lane));
       end
       write_expect(13'(4 * index), pattern, 4'h0, OKAY, "write without strobes");
-      reg_expect(13'(4 * index), register_shadow[index], register_judged(index), "write without strobes");
+      reg_expect(13'(4 * index), register_shadow[index], 32'hFFFF_FFFF, "write without strobes");
     end
 
     // read-only registers and holes
@@ -1512,12 +1570,20 @@ module brx_tb;
         reg_write(13'(4 * index), register_reset(index));
       end
     end
-    check_reset_values("after writes to read-only registers", 0);
+    check_reset_values("after writes to read-only registers");
     read_expect_response(13'h048, SLVERR, "register hole");
     read_expect_response(13'h3FC, SLVERR, "register hole");
     write_expect(13'h048, 32'h1, 4'hF, SLVERR, "register hole");
-    read_expect_response(TEMPLATE_BASE + 13'(LANES * 13'h400), SLVERR, "lane window beyond LANES");
-    write_expect(TEMPLATE_BASE + 13'(LANES * 13'h400) + 13'h10, 32'h1, 4'hF, SLVERR, "lane window beyond LANES");
+
+    // lane windows beyond LANES, and no refused write lands in lane 0
+    reg_write(TEMPLATE_BASE + 13'h10, 32'h2468_ACE0);
+    for (int lane = lanes; lane < LANES_MAX; lane++) begin
+      address = TEMPLATE_BASE + 13'(lane * 13'h400);
+      read_expect_response(address, SLVERR, $sformatf("lane %0d window beyond LANES", lane));
+      read_expect_response(address + 13'h3FC, SLVERR, $sformatf("lane %0d window beyond LANES", lane));
+      write_expect(address + 13'h10, 32'h1, 4'hF, SLVERR, $sformatf("lane %0d window beyond LANES", lane));
+    end
+    reg_expect(TEMPLATE_BASE + 13'h10, 32'h2468_ACE0, 32'hFFFF_FFFF, "lane 0 word 4 after refused window writes");
     read_expect_response(13'h1FFC, SLVERR, "top of the address space");
     reg_expect(ADDR_ID + 13'h3, 32'h4B425258, 32'hFFFF_FFFF, "ID with address bits [1:0] set");
 
@@ -1527,9 +1593,10 @@ module brx_tb;
     reg_expect(TABLE_BASE + 13'h10, old_word, 32'hFFFF_FFFF, "table word");
     write_expect(TABLE_BASE + 13'h10, 32'hFFFF_FFFF, 4'b0100, OKAY, "table byte write");
     reg_expect(TABLE_BASE + 13'h10, 32'h13FF_9BDF, 32'hFFFF_FFFF, "table byte write");
-    reg_write(TEMPLATE_BASE + 13'h400 + 13'h3FC, 32'h8765_4321);
-    reg_expect(TEMPLATE_BASE + 13'h400 + 13'h3FC, 32'h8765_4321, 32'hFFFF_FFFF, "last word of lane 1");
-    for (int lane = 0; lane < LANES; lane++) begin
+    address = TEMPLATE_BASE + 13'((lanes - 1) * 13'h400) + 13'h3FC;
+    reg_write(address, 32'h8765_4321);
+    reg_expect(address, 32'h8765_4321, 32'hFFFF_FFFF, "last word of the last lane");
+    for (int lane = 0; lane < lanes; lane++) begin
       address = TEMPLATE_BASE + 13'(lane * 13'h400) + 13'h20;
       reg_write(address, 32'h1357_9BDF);
       write_expect(address, 32'hFFFF_FFFF, 4'b0010, OKAY, "template byte write");
@@ -1591,6 +1658,7 @@ module brx_tb;
     reg_write(ADDR_CTRL, 32'h0);
     wait_status(32'h0, 100, "disable");
     reg_expect(TABLE_BASE + 13'h10, 32'h13FF_9BDF, 32'hFFFF_FFFF, "table word after refused writes");
+    window_access_during_load();
 
     // a fabric reset in the middle of a window write
     window_write_under_aresetn();
@@ -1723,7 +1791,7 @@ module brx_tb;
   task automatic write_test_templates();
     logic [15:0] value;
     reg_write(ADDR_CTRL, 32'h0);
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lanes; lane++) begin
       for (int entry = 0; entry < 256; entry++) begin
         value = (entry % 4 == test_phase(lane) || (entry / 4) % 2 == 0) ? 16'd1000 : -16'sd1000;
         templates_written[lane * 256 + entry] = {value, value};
@@ -1737,25 +1805,47 @@ module brx_tb;
   endtask
 
   function automatic int test_phase(input int lane);
-    return lane == 0 ? 3 : 0;
+    return (lane + 3) % 4;
+  endfunction
+
+  // TEMPLATE_PHASE with the lanes set in right on their test phase and the
+  // others half a chip away from it
+  function automatic logic [31:0] phase_word(input logic [31:0] right);
+    logic [31:0] word;
+    word = 32'h0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      word = word | (32'(right[lane] ? test_phase(lane) : (test_phase(lane) + 2) % 4) << (2 * lane));
+    end
+    return word;
   endfunction
 
   task automatic lane_selection();
-    int target [LANES];
     int magnitude;
-    target[0] = test_phase(0);
-    target[1] = test_phase(1);
+    logic [31:0] lane_bit;
+    logic [23:0] samples [3];
     write_test_templates();
-    lane_trial(3, 1, 2'b01, {12'h7FF, 12'h7FF}, 100000, 1);
-    lane_trial(2, 0, 2'b10, {12'h7FF, 12'h7FF}, 100000, 1);
-    lane_trial(3, 1, 2'b10, {12'h7FF, 12'h7FF}, 100000, 0);
-    lane_trial(1, 0, 2'b01, {12'h7FF, 12'h7FF}, 100000, 0);
 
-    // the threshold is inclusive and M is exact, rounding of both signs included
-    for (int lane = 0; lane < LANES; lane++) begin
-      magnitude = full_magnitude(lane, target[lane], 1280, -768);
-      lane_trial(target[0], target[1], 2'(1 << lane), {12'hD00, 12'h500}, magnitude, 1);
-      lane_trial(target[0], target[1], 2'(1 << lane), {12'hD00, 12'h500}, magnitude + 1, 0);
+    // a lane crosses only when enabled and on its test phase
+    for (int lane = 0; lane < lanes; lane++) begin
+      lane_bit = 32'h1 << lane;
+      lane_trial(phase_word(lane_bit), lane_bit, {12'h7FF, 12'h7FF}, 100000, 1);
+      lane_trial(phase_word(lane_mask() & ~lane_bit), lane_bit, {12'h7FF, 12'h7FF}, 100000, 0);
+      lane_trial(phase_word(lane_bit), lane_mask() & ~lane_bit, {12'h7FF, 12'h7FF}, 100000, 0);
+    end
+
+    // the threshold is inclusive and M is exact, rounding and saturation of
+    // both signs included
+    samples[0] = {12'hD00, 12'h500};
+    samples[1] = {12'h7FF, 12'h7FF};
+    samples[2] = {12'h801, 12'h801};
+    for (int lane = 0; lane < lanes; lane++) begin
+      lane_bit = 32'h1 << lane;
+      foreach (samples[index]) begin
+        magnitude = full_magnitude(lane, test_phase(lane), int'($signed(samples[index][11:0])),
+                                   int'($signed(samples[index][23:12])));
+        lane_trial(phase_word(lane_mask()), lane_bit, samples[index], magnitude, 1);
+        lane_trial(phase_word(lane_mask()), lane_bit, samples[index], magnitude + 1, 0);
+      end
     end
   endtask
 
@@ -1786,20 +1876,20 @@ module brx_tb;
   endfunction
 
   // a run of 300 equal samples, then zeros past the segment 2 window
-  task automatic lane_trial(input int phase0, input int phase1, input logic [1:0] lanes, input logic [23:0] sample,
+  task automatic lane_trial(input logic [31:0] phases, input logic [31:0] enabled, input logic [23:0] sample,
                             input int threshold, input int expected);
     logic [31:0] false_alarms;
     logic [31:0] bursts;
     string what;
-    what = $sformatf("phases %0d and %0d, lanes %02b, threshold %0d", phase0, phase1, lanes, threshold);
+    what = $sformatf("TEMPLATE_PHASE %0h, LANE_ENABLE %0b, threshold %0d", phases, enabled, threshold);
     for (int index = 0; index < 720; index++) begin
       case_samples[index] = (index >= 10 && index < 310) ? sample : 24'h0;
     end
     reg_write(ADDR_CTRL, 32'h0);
     wait_status(32'h0, 100, what);
     reg_write(ADDR_THRESHOLD, 32'(threshold));
-    reg_write(ADDR_SYNC, {21'h0, 1'b0, lanes, 8'h1F});
-    reg_write(ADDR_TEMPLATE_PHASE, 32'(phase0 | (phase1 << 2)));
+    reg_write(ADDR_SYNC, 32'h0000_001F | (enabled << 8));
+    reg_write(ADDR_TEMPLATE_PHASE, phases);
     reg_read(ADDR_FALSE_ALARM_COUNT, false_alarms);
     reg_read(ADDR_BURST_COUNT, bursts);
     reg_write(ADDR_CTRL, CTRL_ENABLE);
@@ -1817,6 +1907,22 @@ module brx_tb;
       fail({what, ": ddc_gain_hold high after the window closed"});
     end
     reg_write(ADDR_CTRL, 32'h0);
+  endtask
+
+  // an enable starts the sign reference load, which runs on after an
+  // immediate disable, so the window accesses that follow must wait for it
+  task automatic window_access_during_load();
+    reg_write(TEMPLATE_BASE + 13'h28, 32'h1111_2222);
+    reg_write(TEMPLATE_BASE + 13'h2C, 32'h5555_6666);
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(TEMPLATE_BASE + 13'h28, 32'h3333_4444);
+    core_cycles(200);
+    reg_expect(TEMPLATE_BASE + 13'h28, 32'h3333_4444, 32'hFFFF_FFFF, "template word written just after a disable");
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_expect(TEMPLATE_BASE + 13'h2C, 32'h5555_6666, 32'hFFFF_FFFF, "template word read just after a disable");
+    wait_status(32'h0, 100, "disable after a short enable");
   endtask
 
   task automatic window_write_under_aresetn();
@@ -1903,6 +2009,7 @@ module brx_tb;
   endtask
 
   task automatic power_on_reset();
+    logic [31:0] params;
     rst_n = 1'b0;
     aresetn = 1'b0;
     aclk_cycles(12);
@@ -1910,6 +2017,14 @@ module brx_tb;
     aresetn = 1'b1;
     aclk_cycles(12);
     wait_core_ready(20, "power-on reset");
+
+    // the lane count sets the register reset values and the windows
+    reg_read(ADDR_PARAMS, params);
+    lanes = int'(params[1:0]);
+    if (params[31:2] != 30'h0 || lanes == 0) begin
+      abandon($sformatf("PARAMS reads %08h, expected 1 to 3 lanes", params));
+    end
+    note($sformatf("%0d lanes", lanes));
     reset_shadow();
     watch_enable = 1;
   endtask
@@ -1940,6 +2055,7 @@ module brx_tb;
 
     failures = 0;
     printed = 0;
+    lanes = 0;
     test_name = "workload";
     cases_root = "tests/cases";
     seed = 1;
@@ -1987,6 +2103,7 @@ module brx_tb;
     stall_index = 0;
     burst_beats = 0;
     burst_first_cycle = 0;
+    burst_last_index = 0;
     span_cycles = 0;
     span_chips = 0;
     hold_valid = 0;

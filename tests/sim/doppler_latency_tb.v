@@ -34,7 +34,7 @@ module doppler_latency_tb;
   wire rvalid;
   wire irq;
 
-  localparam LANES = 2;
+  localparam LANES = 1;
   localparam HISTORY = 256;
 
   always #6.0975 clk_wb = ~clk_wb;
@@ -110,7 +110,6 @@ module doppler_latency_tb;
       $readmemh({case_dir, "/regs.hex"}, writes);
       $readmemh({case_dir, "/table.hex"}, table_words);
       $readmemh({case_dir, "/template0.hex"}, template_words, 0, 255);
-      $readmemh({case_dir, "/template1.hex"}, template_words, 256, 511);
 
       // sync period and clock from the register writes
       gap_chips = -1;
@@ -253,8 +252,6 @@ module doppler_latency_tb;
       slot = lane * HISTORY + cycle % HISTORY;
       history_re[slot] = dut.lane_corr_re[11*lane +: 11];
       history_im[slot] = dut.lane_corr_im[11*lane +: 11];
-      // lane 1's valid has no reader and is gone after conversion. the lanes
-      // share one pipeline, so lane 0's valid stands for both.
       history_valid[slot] = dut.\gen_lane[0].u_lane.result_valid ;
     end
 

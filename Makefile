@@ -1,0 +1,130 @@
+FLOW ?= build/flow/brx
+PDK_ROOT ?= /opt/pdk
+export FLOW PDK_ROOT
+
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL)),)
+RTL := $(wildcard rtl/*.sv)
+endif
+export RTL
+
+MODES := wideband narrowband shift
+OPENROAD := openroad -no_init -exit -threads 4
+
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+CELLS := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	$(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	$(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS := $(foreach sram,$(SRAMS),$(FLOW)/kit/$(sram).lib $(FLOW)/kit/$(sram).lef)
+SDC := $(wildcard constraints/*.sdc)
+
+.PHONY: synth floorplan place ci-flow timing clean-flow FORCE
+.DELETE_ON_ERROR:
+
+synth: $(FLOW)/synth.v
+floorplan: $(FLOW)/floorplan.odb
+place: $(FLOW)/place.odb timing
+
+# A stage runs again only when the content of one of its inputs changes: its .inputs file
+# holds their hashes and keeps its date while they stay the same.
+define hash
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run-time copies of the sram views
+# The Liberty pin limit of 0.04 ns is dropped, because no sky130hd driver meets it and the
+# tables are flat. The SDC's limit holds those pins instead. The LEF input pins get the gate
+# area that the kit's LEF leaves out, so that antenna repair sees them.
+$(FLOW)/kit/%.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+$(FLOW)/kit/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# synthesis
+$(FLOW)/synth.inputs: flow/synth.tcl $(RTL) $(SRAM_VIEWS) $(CELLS) FORCE
+	$(hash)
+
+$(FLOW)/synth.v: $(FLOW)/synth.inputs
+	@mkdir -p $(FLOW)/logs
+	yosys -q -l $(FLOW)/logs/synth.log -c flow/synth.tcl
+
+# floorplan, sram rows, pins and scan flops
+$(FLOW)/floorplan.inputs: flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl $(SDC) \
+		$(FLOW)/synth.v $(SRAM_VIEWS) $(CELLS) FORCE
+	$(hash)
+
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs
+	$(OPENROAD) -log $(FLOW)/logs/floorplan.log flow/floorplan.tcl
+
+# taps and port 1 ties
+$(FLOW)/tapcell.inputs: flow/settings.tcl flow/tapcell.tcl $(FLOW)/floorplan.odb FORCE
+	$(hash)
+
+$(FLOW)/tapcell.odb: $(FLOW)/tapcell.inputs
+	$(OPENROAD) -log $(FLOW)/logs/tapcell.log flow/tapcell.tcl
+
+# power grid
+$(FLOW)/power_grid.inputs: flow/settings.tcl flow/power_grid.tcl $(FLOW)/tapcell.odb FORCE
+	$(hash)
+
+$(FLOW)/power_grid.odb: $(FLOW)/power_grid.inputs
+	$(OPENROAD) -log $(FLOW)/logs/power_grid.log flow/power_grid.tcl
+
+# global placement
+$(FLOW)/global_place.inputs: flow/settings.tcl flow/global_place.tcl $(SDC) $(FLOW)/power_grid.odb FORCE
+	$(hash)
+
+$(FLOW)/global_place.odb: $(FLOW)/global_place.inputs
+	$(OPENROAD) -log $(FLOW)/logs/global_place.log flow/global_place.tcl
+
+# port buffers, repair and detailed placement
+$(FLOW)/place.inputs: flow/settings.tcl flow/place.tcl $(SDC) $(FLOW)/global_place.odb FORCE
+	$(hash)
+
+$(FLOW)/place.odb: $(FLOW)/place.inputs
+	$(OPENROAD) -log $(FLOW)/logs/place.log flow/place.tcl
+
+# timing of the placed design in every mode
+timing: $(foreach mode,$(MODES),$(FLOW)/reports/place_$(mode).rpt)
+
+$(FLOW)/reports/place_%.rpt: $(FLOW)/place.odb flow/report_timing.tcl $(SDC)
+	MODE=$* STAGE=place $(OPENROAD) -log $(FLOW)/logs/timing_$*.log flow/report_timing.tcl
+
+# checks for every landing
+# An endpoint or a register clock fails only when no mode times it.
+ci-flow: $(FLOW)/global_place.odb
+	for mode in $(MODES); do \
+	    MODE=$$mode $(OPENROAD) -log $(FLOW)/logs/constraints_$$mode.log flow/check_constraints.tcl || exit 1; \
+	done
+	cat $(foreach mode,$(MODES),$(FLOW)/reports/unconstrained_$(mode).txt) | sort | uniq -c | \
+	    awk 'NF == 2 && $$1 == $(words $(MODES)) { print "untimed in every mode:", $$2; found = 1 } END { exit found }'
+	ODB=$(FLOW)/global_place.odb $(OPENROAD) -log $(FLOW)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(FLOW)
+
+# test command of every landing
+SIGNOFF_OUT := build/signoff
+.PHONY: ci ci-function ci-checks ci-early
+
+ci: ci-function ci-checks ci-flow ci-early
+
+ci-function:
+	signoff run signoff/brx.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function
+
+ci-checks:
+	python3 model/checks.py
+	scripts/reset_x_check.sh
+	scripts/mode_switch_check.sh
+	scripts/doppler_latency_check.sh
+	scripts/loop_latency_check.sh
+
+ci-early: ci-flow
+	signoff run signoff/brx.toml --early $(FLOW)/global_place.odb --out $(SIGNOFF_OUT)/ci-early
