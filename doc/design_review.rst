@@ -89,8 +89,9 @@ First review
      - With LANES = 3 an eighth SRAM does not fit the south row.
      - major
      - Three-lane arrangement given in the plan.
-     - first synthesis record (cells per unit, LANES chosen); floorplan
-       check counts the SRAMs.
+     - run record 03 (first synthesis: 46,843 cells with two lanes,
+       38,685 with one, so LANES = 1 and six SRAMs); the floorplan check
+       counts the SRAMs against LANES.
    * - R10
      - Root, trunk, branch and gate came to 3.1 to 3.2 ns of the 3.5 ns
        insertion limit with no budget.

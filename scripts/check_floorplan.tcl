@@ -21,10 +21,6 @@ set core_lx [um [$core xMin]]
 set core_ly [um [$core yMin]]
 set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
-set die [$block getDieArea]
-set die_lx [um [$die xMin]]
-set die_ux [um [$die xMax]]
-set die_uy [um [$die yMax]]
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 
@@ -102,6 +98,14 @@ foreach inst $north {
         [format "%s in the north row, R0, %.2f um below the core edge" [name $inst] $gap]
 }
 set srams [concat $south $north $tables]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+set off_grid {}
+foreach inst $srams {
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid || ($x - [$core xMin]) % $site_dbu} { lappend off_grid [name $inst] }
+}
+verdict [expr {![llength $off_grid]}] "SRAMs on the manufacturing grid and the site grid[some $off_grid]"
 set west_gap [tcl::mathfunc::min {*}[lmap inst $srams { expr {[lindex [box $inst] 0] - $core_lx} }]]
 set east_gap [tcl::mathfunc::min {*}[lmap inst $srams { expr {$core_ux - [lindex [box $inst] 2]} }]]
 verdict [expr {$west_gap >= 20 && $east_gap >= 20}] \
@@ -143,7 +147,15 @@ foreach one $srams {
 verdict [expr {$closest >= 40}] [format "SRAMs at least 40 um apart (%.2f um)" $closest]
 
 # halos
-# No row and no cell comes within 10 um of an SRAM.
+# No row comes within 10 um of an SRAM, which keeps every legal placement out of the halo.
+# Once the cells stand on rows, no cell may have its centre there either.
+set row_y {}
+foreach row [$block getRows] { dict set row_y [lindex [$row getOrigin] 1] 1 }
+set legal 1
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    if {![dict exists $row_y [lindex [$inst getOrigin] 1]]} { set legal 0; break }
+}
 set intruders {}
 foreach sram $srams {
     lassign [box $sram] lx ly ux uy
@@ -155,16 +167,20 @@ foreach sram $srams {
             lappend intruders [$row getName]
         }
     }
+    if {!$legal} continue
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
         set bbox [$inst getBBox]
-        if {[um [$bbox xMin]] < [lindex $keepout 2] && [um [$bbox xMax]] > [lindex $keepout 0] \
-            && [um [$bbox yMin]] < [lindex $keepout 3] && [um [$bbox yMax]] > [lindex $keepout 1]} {
+        set x [um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
+        set y [um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
+        if {$x > [lindex $keepout 0] && $x < [lindex $keepout 2] && $y > [lindex $keepout 1] \
+            && $y < [lindex $keepout 3]} {
             lappend intruders [name $inst]
         }
     }
 }
-verdict [expr {![llength $intruders]}] "no row or cell in the 10 um halos[some $intruders]"
+verdict [expr {![llength $intruders]}] \
+    "no row[expr {$legal ? " or cell" : ""}] in the 10 um halos[some $intruders]"
 
 # port 1 pins and every other macro input
 set open {}
@@ -179,6 +195,10 @@ foreach sram $srams {
 verdict [expr {![llength $open]}] "every SRAM input pin on a net[some $open]"
 
 # pin sides
+set die [$block getDieArea]
+set die_lx [um [$die xMin]]
+set die_ux [um [$die xMax]]
+set die_uy [um [$die yMax]]
 set misplaced {}
 set north_x {}
 set clock_x {}

@@ -2,17 +2,23 @@ include = "signoff/brx.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/brx/synth/brx.v"
-odb = "build/brx/final/brx.odb"
-gds = "build/brx/final/brx.gds"
+synth = "build/flow/brx/synth.v"
+odb = "build/flow/brx/place.odb"
 
+# the run-time LEFs add the antenna gate area that the kit's LEFs leave out
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/flow/brx/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/flow/brx/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty limits these inputs to 0.04 ns, which no sky130hd driver meets; its tables are flat, so the SDC's 1.0 ns limit holds them"
 
 [[mode]]
 name = "wideband"

@@ -1,0 +1,97 @@
+source constraints/brx_common.sdc
+
+# source clocks
+create_clock -name clk_wb -period 12.195 [get_ports clk_wb]
+create_clock -name clk_nb -period 20.345 [get_ports clk_nb]
+create_clock -name aclk -period 24.390 [get_ports aclk]
+
+# test logic off
+# The test muxes pass the functional clocks and every scan flop takes its D input.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# clock mux
+# The gate enables of the glitch-free mux hold the selected source, which keeps the other
+# source out of clk_core, so clk_core has a single master in each mode.
+set wideband [expr {$core_source eq "clk_wb"}]
+set_case_analysis $wideband [get_pins u_clock_mux.u_gate_wb.u_cell/GATE]
+set_case_analysis [expr {!$wideband}] [get_pins u_clock_mux.u_gate_nb.u_cell/GATE]
+
+# clk_core is the mux output, in phase with its source after two inverting stages.
+create_generated_clock -name clk_core -source [get_ports $core_source] -master_clock $core_source \
+    -divide_by 1 [get_pins u_clock_mux.u_core_mux.u_cell/Y]
+
+# uncertainty
+# Setup uncertainty is 3% of each period, rounded up.
+set setup_uncertainty [dict create clk_wb 0.37 clk_nb 0.61 aclk 0.732]
+dict set setup_uncertainty clk_core [dict get $setup_uncertainty $core_source]
+dict for {clock uncertainty} $setup_uncertainty {
+    set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
+    set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# port budgets
+# Every budget counts from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_period [get_property [get_clocks $core_source] period]
+set core_arrival [at_mean_arrival clk_core]
+set axi_period [get_property [get_clocks aclk] period]
+set axi_arrival [at_mean_arrival aclk]
+
+# west: samples in and gain hold out, 65% outside
+set samples [get_ports {ddc_i[*] ddc_q[*] ddc_valid}]
+set_input_delay {*}$core_arrival -max [expr {0.65 * $core_period}] $samples
+set_input_delay {*}$core_arrival -min 0.0 $samples
+set_output_delay {*}$core_arrival -max [expr {0.65 * $core_period}] [get_ports ddc_gain_hold]
+set_output_delay {*}$core_arrival -min 0.0 [get_ports ddc_gain_hold]
+
+# east: soft chips out and ready in, 45% outside
+set chips [get_ports {rx_i[*] rx_q[*] rx_valid rx_first rx_last rx_sync rx_error rx_doppler[*]}]
+set_output_delay {*}$core_arrival -max [expr {0.45 * $core_period}] $chips
+set_output_delay {*}$core_arrival -min 0.0 $chips
+set_input_delay {*}$core_arrival -max [expr {0.45 * $core_period}] [get_ports rx_ready]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports rx_ready]
+
+# north: axi4-lite and interrupt, 40% of aclk outside
+set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
+    s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready
+    s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid irq}]
+set_input_delay {*}$axi_arrival -max [expr {0.40 * $axi_period}] $axi_inputs
+set_input_delay {*}$axi_arrival -min 0.0 $axi_inputs
+set_output_delay {*}$axi_arrival -max [expr {0.40 * $axi_period}] $axi_outputs
+set_output_delay {*}$axi_arrival -min 0.0 $axi_outputs
+
+# resets
+# rst_n and aresetn are asynchronous and reach only synchronizers, so they are bounded to
+# 12 ns without a hold check.
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+set_false_path -hold -from [get_ports {rst_n aresetn}]
+
+# crossings
+# aclk is asynchronous to the core. Register fields, status and the memory windows cross
+# through two-flop synchronizers and handshakes, so only their delay is bounded.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk_core]
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks aclk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks aclk]
+
+# The clock select is an aclk register that the mux synchronizes into clk_wb.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks clk_wb]
+set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk_wb]
+
+# clk_wb and clk_nb are asynchronous. The wideband claim and the narrowband enable cross
+# between them through synchronizers.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_wb] -to [get_clocks clk_nb]
+set_false_path -hold -from [get_clocks clk_wb] -to [get_clocks clk_nb]
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_nb] -to [get_clocks clk_wb]
+set_false_path -hold -from [get_clocks clk_nb] -to [get_clocks clk_wb]
+
+# The source that does not drive clk_core reaches it only through the synchronized mux status.
+set other_source [expr {$wideband ? "clk_nb" : "clk_wb"}]
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks $other_source] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks $other_source] -to [get_clocks clk_core]

@@ -1,0 +1,32 @@
+read_db $::env(FLOW)/global_place.odb
+source flow/settings.tcl
+read_sdc constraints/brx_wideband.sdc
+
+# flow constraints
+# As in global placement, scan_en and test_mode stay free.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+# slew, capacitance and fanout at both corners
+# The 10% margins keep the placed slews clear of the 1.0 ns limit, which plain repair left
+# up to 0.05 ns over.
+repair_design -slew_margin 10 -cap_margin 10
+
+# legal placement
+# conb_1 beside some cells breaks npc.2, so the tie cells keep a site free on either side.
+# The fixed port 1 ties are legalized with the rest and stay in their strips.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} { $inst setPlacementStatus PLACED }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+
+write_db $::env(FLOW)/place.odb
