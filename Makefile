@@ -112,7 +112,7 @@ clean-flow:
 
 # test command of every landing
 SIGNOFF_OUT := build/signoff
-.PHONY: ci ci-function ci-checks ci-early
+.PHONY: ci ci-function ci-checks ci-early picture
 
 ci: ci-function ci-checks ci-flow ci-early
 
@@ -128,3 +128,8 @@ ci-checks:
 
 ci-early: ci-flow
 	signoff run signoff/brx.toml --early $(FLOW)/global_place.odb --out $(SIGNOFF_OUT)/ci-early
+
+# layout picture of the placed design, flops coloured by unit
+picture: $(FLOW)/place.odb scripts/layout_picture.tcl scripts/layout_picture.py
+	ODB=$(FLOW)/place.odb BOXES=$(FLOW)/reports/boxes.txt $(OPENROAD) scripts/layout_picture.tcl
+	python3 scripts/layout_picture.py $(FLOW)/reports/boxes.txt doc/layout.png
