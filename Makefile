@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 FLOW ?= build/flow/brx
 PDK_ROOT ?= /opt/pdk
 export FLOW PDK_ROOT
@@ -116,8 +117,15 @@ SIGNOFF_OUT := build/signoff
 
 ci: ci-function ci-checks ci-flow ci-early
 
+# The mutant runner has once failed to start a bench script that it had just written
+# (prlimit: Text file busy). Only that start failure is run again; any other failure stands.
 ci-function:
-	signoff run signoff/brx.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/brx.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function \
+	    | tee $(SIGNOFF_OUT)/ci-function.log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] && grep -q 'Text file busy' $(SIGNOFF_OUT)/ci-function.log; then \
+	    signoff run signoff/brx.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function; \
+	else exit $$status; fi
 
 ci-checks:
 	python3 model/checks.py
