@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix now
 in the specification and the test or run that covers it. A row stays open
-until that test or run has passed; the status column names the run.
+until that test or run has passed. Covers that have not run yet are R2 on
+the routed netlist, R8's routing and LVS, R10, S5 and S6; every other cover
+has passed, in CI or in the run record it names.
 
 First review
 ------------

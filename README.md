@@ -92,4 +92,6 @@ package is installed from a registry.
 | `python3 model/checks.py` | the model's checks of the review findings R1, R4, R6 and R12 |
 
 Build products go to `build/`, which may be a link to a cache folder. A
-stage is redone when the content of one of its inputs changes.
+stage is redone when the content of one of its inputs changes. `make ci`
+took 32 minutes from a clean checkout on 15 cores, 16 of them in global
+placement, which is above the 20 minutes aimed at.
