@@ -94,6 +94,11 @@ module brx_tb;
 
   brx dut (.*);
 
+  // the master's clock, which test mode takes from scan_clk
+  logic        bus_clock;
+
+  assign bus_clock = test_mode ? scan_clk : aclk;
+
   // run settings
   int    lanes;
   string test_name;
@@ -102,6 +107,7 @@ module brx_tb;
   real   period_wb;
   real   period_nb;
   real   period_axi;
+  real   period_scan;
   int    watchdog_us;
   bit    dump_beats;
   int    failures;
@@ -169,6 +175,10 @@ module brx_tb;
 
   // aclk side checks
   bit          axi_quiet_check;
+
+  // test mode
+  realtime     scan_rise_time;
+  int          scan_output_changes;
 
   // reporting
   function automatic void fail(input string text);
@@ -253,11 +263,13 @@ module brx_tb;
   endfunction
 
   // clocks
+  // the functional clocks stand low in test mode and scan_clk stands low
+  // outside it, so that only the selected clock can move the block
   task automatic run_clock_wb();
     #(1.37);
     forever begin
       #(period_wb / 2.0);
-      clk_wb = ~clk_wb;
+      clk_wb = !test_mode && !clk_wb;
     end
   endtask
 
@@ -265,7 +277,7 @@ module brx_tb;
     #(4.11);
     forever begin
       #(period_nb / 2.0);
-      clk_nb = ~clk_nb;
+      clk_nb = !test_mode && !clk_nb;
     end
   endtask
 
@@ -273,7 +285,18 @@ module brx_tb;
     #(7.53);
     forever begin
       #(period_axi / 2.0);
-      aclk = ~aclk;
+      aclk = !test_mode && !aclk;
+    end
+  endtask
+
+  task automatic run_scan_clock();
+    #(2.9);
+    forever begin
+      #(period_scan / 2.0);
+      if (test_mode && !scan_clk) begin
+        scan_rise_time = $realtime;
+      end
+      scan_clk = test_mode && !scan_clk;
     end
   endtask
 
@@ -286,7 +309,9 @@ module brx_tb;
   // and outputs are judged half a cycle before the rising edge
   task automatic core_engine();
     forever begin
-      if (use_nb) begin
+      if (test_mode) begin
+        @(negedge scan_clk);
+      end else if (use_nb) begin
         @(negedge clk_nb);
       end else begin
         @(negedge clk_wb);
@@ -437,7 +462,7 @@ module brx_tb;
   // while aresetn is low the channel outputs stay low
   task automatic axi_monitor();
     forever begin
-      @(negedge aclk);
+      @(negedge bus_clock);
       #(SETTLE_NS);
       if (axi_quiet_check && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)) begin
         fail($sformatf("AXI outputs during aresetn: awready %0d wready %0d bvalid %0d arready %0d rvalid %0d",
@@ -446,9 +471,27 @@ module brx_tb;
     end
   endtask
 
+  // test mode selects scan_clk for every clock, so past reset every output
+  // of the block moves at a rising edge of scan_clk; a quarter period allows
+  // for the delays of a netlist
+  task automatic scan_edge_monitor();
+    forever begin
+      @(ddc_gain_hold or rx_valid or rx_i or rx_q or rx_first or rx_last or rx_sync or rx_error or rx_doppler
+        or s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_bresp or s_axi_arready or s_axi_rvalid
+        or s_axi_rdata or s_axi_rresp or irq);
+      if (test_mode && rst_n) begin
+        scan_output_changes++;
+        if ($realtime - scan_rise_time >= period_scan / 4.0) begin
+          fail($sformatf("in test mode an output moved %0.3f ns after the last rising edge of scan_clk (scan_clk %b)",
+                         $realtime - scan_rise_time, scan_clk));
+        end
+      end
+    end
+  endtask
+
   // axi4-lite master
   task automatic aclk_cycles(input int count);
-    repeat (count) @(negedge aclk);
+    repeat (count) @(negedge bus_clock);
   endtask
 
   task automatic core_cycles(input int count);
@@ -465,7 +508,7 @@ module brx_tb;
     dropped = 0;
     response = NO_RESPONSE;
     for (int cycle = 0; cycle < AXI_TIMEOUT; cycle++) begin
-      @(negedge aclk);
+      @(negedge bus_clock);
       if (!aresetn) begin
         dropped = 1;
         break;
@@ -491,7 +534,7 @@ module brx_tb;
         w_done = 1;
       end
     end
-    @(negedge aclk);
+    @(negedge bus_clock);
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_bready = 1'b0;
@@ -510,7 +553,7 @@ module brx_tb;
     response = NO_RESPONSE;
     data = 32'h0;
     for (int cycle = 0; cycle < AXI_TIMEOUT; cycle++) begin
-      @(negedge aclk);
+      @(negedge bus_clock);
       if (!aresetn) begin
         dropped = 1;
         break;
@@ -531,7 +574,7 @@ module brx_tb;
         ar_done = 1;
       end
     end
-    @(negedge aclk);
+    @(negedge bus_clock);
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
     if (response == NO_RESPONSE && !dropped) begin
@@ -1083,6 +1126,32 @@ module brx_tb;
     wait_case_end("after rst_n");
     check_case_counters(0, 0, 0, "after rst_n");
     beat_mode = BEATS_NONE;
+
+    // the same core on scan_clk
+    run_test_mode();
+  endtask
+
+  // test mode is entered under rst_n, once clk_core is back on clk_wb. the
+  // functional clocks then stand still, so the registers, the core start and
+  // one whole burst run on scan_clk alone.
+  task automatic run_test_mode();
+    rst_n = 1'b0;
+    aclk_cycles(4);
+    use_nb = 0;
+    @(negedge clk_wb);
+    test_mode = 1'b1;
+    scan_output_changes = 0;
+    repeat (4) @(negedge scan_clk);
+    rst_n = 1'b1;
+
+    wait_core_ready(20, "test mode after rst_n");
+    reset_shadow();
+    check_reset_values("reset value in test mode");
+    doppler_from_one_sample();
+    note($sformatf("test mode: %0d output changes judged against scan_clk", scan_output_changes));
+    if (scan_output_changes < 50) begin
+      fail($sformatf("test mode: only %0d output changes, too few to judge the clock", scan_output_changes));
+    end
   endtask
 
   // the write must end with SLVERR within a fixed time, whatever the core did
@@ -2062,6 +2131,7 @@ module brx_tb;
     period_wb = 12.195;
     period_nb = 20.345;
     period_axi = 24.39;
+    period_scan = 50.0;
     watchdog_us = 1500;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_root));
@@ -2115,14 +2185,18 @@ module brx_tb;
     base_overflows = 32'h0;
     base_aborts = 32'h0;
     axi_quiet_check = 0;
+    scan_rise_time = 0.0;
+    scan_output_changes = 0;
     reset_shadow();
 
     fork
       run_clock_wb();
       run_clock_nb();
       run_aclk();
+      run_scan_clock();
       core_engine();
       axi_monitor();
+      scan_edge_monitor();
       watchdog();
     join_none
 
