@@ -21,12 +21,13 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(FLOW)/kit/$(sram).lib $(FLOW)/kit/$(sram).lef)
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place ci-flow timing clean-flow FORCE
+.PHONY: synth floorplan place cts route views ci-flow timing clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW)/synth.v
 floorplan: $(FLOW)/floorplan.odb
 place: $(FLOW)/place.odb timing
+cts: $(FLOW)/cts.odb $(foreach mode,$(MODES),$(FLOW)/reports/cts_$(mode).rpt)
 
 # A stage runs again only when the content of one of its inputs changes: its .inputs file
 # holds their hashes and keeps its date while they stay the same.
@@ -86,17 +87,74 @@ $(FLOW)/global_place.odb: $(FLOW)/global_place.inputs
 	$(OPENROAD) -log $(FLOW)/logs/global_place.log flow/global_place.tcl
 
 # port buffers, repair and detailed placement
-$(FLOW)/place.inputs: flow/settings.tcl flow/place.tcl $(SDC) $(FLOW)/global_place.odb FORCE
+$(FLOW)/place.inputs: flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl $(SDC) $(FLOW)/global_place.odb FORCE
 	$(hash)
 
 $(FLOW)/place.odb: $(FLOW)/place.inputs
 	$(OPENROAD) -log $(FLOW)/logs/place.log flow/place.tcl
+
+# clock trunk and tree, timing repair with propagated clocks
+$(FLOW)/cts.inputs: flow/settings.tcl flow/cts.tcl $(SDC) $(FLOW)/place.odb FORCE
+	$(hash)
+
+$(FLOW)/cts_tree.odb: $(FLOW)/cts.inputs
+	$(OPENROAD) -log $(FLOW)/logs/cts.log flow/cts.tcl
+
+# hold repair of the test-mode capture paths, in the shift mode's view
+$(FLOW)/capture_hold.inputs: flow/settings.tcl flow/capture_hold.tcl $(SDC) $(FLOW)/cts_tree.odb FORCE
+	$(hash)
+
+$(FLOW)/cts.odb: $(FLOW)/capture_hold.inputs
+	$(OPENROAD) -log $(FLOW)/logs/capture_hold.log flow/capture_hold.tcl
+
+# global routing, antenna repair and timing repair on its wires
+$(FLOW)/global_route.inputs: flow/settings.tcl flow/global_route.tcl $(SDC) $(FLOW)/cts.odb FORCE
+	$(hash)
+
+$(FLOW)/global_route.odb: $(FLOW)/global_route.inputs
+	$(OPENROAD) -log $(FLOW)/logs/global_route.log flow/global_route.tcl
+
+# detailed routing, eight threads
+$(FLOW)/detail_route.inputs: flow/settings.tcl flow/detail_route.tcl $(FLOW)/global_route.odb FORCE
+	$(hash)
+
+$(FLOW)/detail_route.odb: $(FLOW)/detail_route.inputs
+	$(OPENROAD) -log $(FLOW)/logs/detail_route.log flow/detail_route.tcl
+
+# filler cells and the final database, DEF and netlists
+$(FLOW)/final.inputs: flow/settings.tcl flow/finish.tcl $(FLOW)/detail_route.odb FORCE
+	$(hash)
+
+$(FLOW)/final.odb: $(FLOW)/final.inputs
+	$(OPENROAD) -log $(FLOW)/logs/finish.log flow/finish.tcl
+
+$(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py > $(FLOW)/logs/gds.log 2>&1 || { tail $(FLOW)/logs/gds.log; exit 1; }
+
+# parasitics and delays at each corner
+CORNERS := ss tt ff
+$(FLOW)/final_%.sdf: $(FLOW)/final.odb flow/extract.tcl $(SDC)
+	CORNER=$* $(OPENROAD) -log $(FLOW)/logs/extract_$*.log flow/extract.tcl
+
+route: $(FLOW)/final.gds $(foreach corner,$(CORNERS),$(FLOW)/final_$(corner).sdf)
+
+# hand-off views: GDS, netlist and SPEF above, timing models, constraints and abstract
+$(FLOW)/views/brx_wideband_%.lib: $(FLOW)/final_%.sdf flow/views.tcl
+	CORNER=$* $(OPENROAD) -log $(FLOW)/logs/views_$*.log flow/views.tcl
+
+views: route $(foreach corner,$(CORNERS),$(FLOW)/views/brx_wideband_$(corner).lib)
 
 # timing of the placed design in every mode
 timing: $(foreach mode,$(MODES),$(FLOW)/reports/place_$(mode).rpt)
 
 $(FLOW)/reports/place_%.rpt: $(FLOW)/place.odb flow/report_timing.tcl $(SDC)
 	MODE=$* STAGE=place $(OPENROAD) -log $(FLOW)/logs/timing_$*.log flow/report_timing.tcl
+
+$(FLOW)/reports/cts_%.rpt: $(FLOW)/cts.odb flow/report_timing.tcl $(SDC)
+	MODE=$* STAGE=cts $(OPENROAD) -log $(FLOW)/logs/timing_cts_$*.log flow/report_timing.tcl
+
+$(FLOW)/reports/final_%.rpt: $(FLOW)/final.odb $(FLOW)/final_ss.sdf $(FLOW)/final_ff.sdf flow/report_timing.tcl $(SDC)
+	MODE=$* STAGE=final $(OPENROAD) -log $(FLOW)/logs/timing_final_$*.log flow/report_timing.tcl
 
 # checks for every landing
 # An endpoint or a register clock fails only when no mode times it.

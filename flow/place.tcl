@@ -5,6 +5,9 @@ read_sdc constraints/brx_wideband.sdc
 # flow constraints
 # As in global placement, scan_en and test_mode stay free.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+source flow/scan_stitch.tcl
+source flow/clock_root.tcl
 estimate_parasitics -placement
 
 # port buffers
@@ -26,7 +29,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# The clock root keeps its legal place from here on.
+foreach inst $root_insts { $inst setPlacementStatus FIRM }
+
 global_connect
 check_supplies
 
 write_db $::env(FLOW)/place.odb
+write_verilog $::env(FLOW)/place.v

@@ -3,13 +3,21 @@ set mode $::env(MODE)
 set stage $::env(STAGE)
 read_db $flow/$stage.odb
 source flow/settings.tcl
+if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_sdc constraints/brx_$mode.sdc
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef -corner ss $flow/final_ss.spef
+    read_spef -corner ff $flow/final_ff.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set report $flow/reports/${stage}_$mode.rpt
 report_tns -max > $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
+report_tns -min >> $report
+if {$stage ne "place"} { report_clock_skew >> $report }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew cap fanout} \
     -format full_clock_expanded >> $report

@@ -255,5 +255,88 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $plain]}] "every flop outside the clock mux is a scan flop[some $plain]"
 
+# scan chains
+# Once stitched, chain N runs from scan_in[N] to scan_out[N] through scan inputs only, with
+# buffers allowed on the way. Chains 0 to 6 hold clk_core flops and chain 7 aclk flops.
+proc repeater {inst} {
+    regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]
+}
+
+proc scan_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found $inst
+        } elseif {[repeater $inst]} {
+            lappend found {*}[scan_loads [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+proc reaches_port {net port} {
+    foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![repeater [$iterm getInst]]} continue
+        if {[reaches_port [[[$iterm getInst] findITerm X] getNet] $port]} { return 1 }
+    }
+    return 0
+}
+
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set source [$driver getInst]
+        set name [$source getName]
+        if {$name eq "u_clock_mux.u_core_mux.u_cell"} { return clk_core }
+        if {$name eq "u_clock_mux.u_aclk_mux.u_cell"} { return aclk }
+        set input [expr {[string match *sdlclkp* [[$source getMaster] getName]] ? "CLK" : "A"}]
+        if {[$source findITerm $input] eq "NULL"} { return "" }
+        set net [[$source findITerm $input] getNet]
+    }
+    return ""
+}
+
+set scan_flops {}
+set stitched 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    lappend scan_flops $inst
+    if {[[$inst findITerm SCD] getNet] ne "NULL"} { incr stitched }
+}
+if {$stitched} {
+    set problems {}
+    set on_chains 0
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set expected [expr {$chain < 7 ? "clk_core" : "aclk"}]
+        set next [scan_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+        set length 0
+        set last ""
+        while {[llength $next] == 1} {
+            set last [lindex $next 0]
+            incr length
+            if {[clock_root $last] ne $expected} { lappend problems "chain $chain: [$last getName] not on $expected" }
+            if {$length > [llength $scan_flops]} { lappend problems "chain $chain loops"; break }
+            set next [scan_loads [[$last findITerm Q] getNet]]
+        }
+        if {[llength $next] > 1} {
+            lappend problems "chain $chain forks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+        }
+        if {$last eq "" || ![reaches_port [[$last findITerm Q] getNet] "scan_out\[$chain\]"]} {
+            lappend problems "chain $chain does not end at scan_out\[$chain\]"
+        } elseif {[regexp {\.stage1(\[\d+\])?_reg$} [$last getName]]} {
+            lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
+        }
+        incr on_chains $length
+        puts "     chain $chain: $length flops"
+    }
+    if {$on_chains != [llength $scan_flops]} { lappend problems "$on_chains of [llength $scan_flops] scan flops on chains" }
+    verdict [expr {![llength $problems]}] "eight chains from scan_in to scan_out, by clock[some $problems]"
+}
+
 puts [expr {$failures ? "FLOORPLAN CHECK FAIL: $failures of the checks above" : "FLOORPLAN CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]

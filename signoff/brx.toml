@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/brx/synth.v"
-odb = "build/flow/brx/place.odb"
+odb = "build/flow/brx/final.odb"
+gds = "build/flow/brx/final.gds"
 
 # the run-time LEFs add the antenna gate area that the kit's LEFs leave out
 [[macro]]
