@@ -94,7 +94,7 @@ $(FLOW)/place.odb: $(FLOW)/place.inputs
 	$(OPENROAD) -log $(FLOW)/logs/place.log flow/place.tcl
 
 # clock trunk and tree, timing repair with propagated clocks
-$(FLOW)/cts.inputs: flow/settings.tcl flow/cts.tcl $(SDC) $(FLOW)/place.odb FORCE
+$(FLOW)/cts.inputs: flow/settings.tcl flow/cts.tcl flow/clock_balance.tcl $(SDC) $(FLOW)/place.odb FORCE
 	$(hash)
 
 $(FLOW)/cts_tree.odb: $(FLOW)/cts.inputs
@@ -121,8 +121,15 @@ $(FLOW)/detail_route.inputs: flow/settings.tcl flow/detail_route.tcl $(FLOW)/glo
 $(FLOW)/detail_route.odb: $(FLOW)/detail_route.inputs
 	$(OPENROAD) -log $(FLOW)/logs/detail_route.log flow/detail_route.tcl
 
+# antenna repair on the routed wires
+$(FLOW)/route.inputs: flow/settings.tcl flow/route_antennas.tcl $(FLOW)/detail_route.odb FORCE
+	$(hash)
+
+$(FLOW)/route.odb: $(FLOW)/route.inputs
+	$(OPENROAD) -log $(FLOW)/logs/route_antennas.log flow/route_antennas.tcl
+
 # filler cells and the final database, DEF and netlists
-$(FLOW)/final.inputs: flow/settings.tcl flow/finish.tcl $(FLOW)/detail_route.odb FORCE
+$(FLOW)/final.inputs: flow/settings.tcl flow/finish.tcl $(FLOW)/route.odb FORCE
 	$(hash)
 
 $(FLOW)/final.odb: $(FLOW)/final.inputs

@@ -52,9 +52,12 @@ proc trunk_buffer {name x y input} {
 
 # core trunk
 # From the root a clkbuf_16 drives the drop to the middle of the band. There a pair of them
-# drives the west and east halves of the spine, each to two taps, one for each quarter of
-# the core's width. The clock gates hang on the half spines, so that each gate stands in
-# for a tap buffer.
+# drives the west and east halves of the spine, each to two taps. The taps split the
+# register and SRAM sinks into four groups of equal count by x, because the west half holds
+# most of the flops, and groups of equal width gave the west taps trees twice as large.
+# The clock gates take their own clkbuf_16 beside the root, a level above the taps, because
+# a gate's tree keeps its root buffer (an sdlclkp_4 is too weak for the branches) and is
+# one level deeper than a tap's.
 set root [$block findInst u_clock_mux.u_core_mux.u_cell]
 set clk_core [[$root findITerm Y] getNet]
 set sinks {}
@@ -69,13 +72,26 @@ set core_x [expr {[$core xMin] + $core_width / 2}]
 foreach iterm $sinks { $iterm disconnect }
 set drop [trunk_buffer clk_core_trunk_0 $root_x [expr {$root_y - 2 * $row_height}] $clk_core]
 set width [$trunk_master getWidth]
+set gate_trunk [trunk_buffer clk_core_trunk_gates [expr {$root_x + $width}] [expr {$root_y - 2 * $row_height}] $clk_core]
 set halves {}
 foreach side {west east} offset [list [expr {-$width}] $width] {
     dict set halves $side [trunk_buffer clk_core_trunk_$side [expr {$core_x + $offset}] $band_y $drop]
 }
+
+# tap groups
+set sink_xs {}
+foreach iterm $sinks {
+    if {[string match sky130_fd_sc_hd__sdlclkp* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sink_xs $x
+}
+set sink_xs [lsort -integer $sink_xs]
+set count [llength $sink_xs]
+set bounds {}
 set taps {}
 for {set tap 0} {$tap < 4} {incr tap} {
-    set x [expr {[$core xMin] + (2 * $tap + 1) * $core_width / 8}]
+    if {$tap > 0} { lappend bounds [lindex $sink_xs [expr {$tap * $count / 4}]] }
+    set x [lindex $sink_xs [expr {(2 * $tap + 1) * $count / 8}]]
     set half [dict get $halves [expr {$tap < 2 ? "west" : "east"}]]
     lappend taps [list $x [trunk_buffer clk_core_tap_$tap $x $band_y $half]]
 }
@@ -83,21 +99,17 @@ for {set tap 0} {$tap < 4} {incr tap} {
 set gated {}
 foreach iterm $sinks {
     set inst [$iterm getInst]
-    lassign [$iterm getAvgXY] found x y
     if {[string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} {
-        $iterm connect [dict get $halves [expr {$x < $core_x ? "west" : "east"}]]
+        $iterm connect $gate_trunk
         lappend gated [[$inst findITerm GCLK] getNet]
         continue
     }
-    set best ""
-    foreach tap $taps {
-        set distance [expr {abs([lindex $tap 0] - $x)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best [lindex $tap 1]
-            set best_distance $distance
-        }
+    lassign [$iterm getAvgXY] found x y
+    set tap 0
+    foreach bound $bounds {
+        if {$x >= $bound} { incr tap }
     }
-    $iterm connect $best
+    $iterm connect [lindex $taps $tap 1]
 }
 foreach tap $taps {
     puts "[[lindex $tap 1] getName]: [expr {[llength [[lindex $tap 1] getITerms]] - 1}] sinks"
@@ -126,10 +138,11 @@ detailed_placement
 # trees below the taps, the clock gates and the aclk root
 set tree_nets [concat [lmap tap $taps { [lindex $tap 1] getName }] [lmap net $gated { $net getName }] \
     [$aclk_int getName]]
+# Clusters are left to the tree builder. With 30 sinks in 100 um, some sinks and the SRAMs
+# hung one level above the leaves, and the sinks of one tree spread over up to 0.7 ns.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
-    -balance_levels -no_insertion_delay -apply_ndr none -dont_use_dummy_load
+    -sink_clustering_enable -no_insertion_delay -apply_ndr none -dont_use_dummy_load
 detailed_placement
 
 # timing with the tree
@@ -139,6 +152,7 @@ set ::clock_tree_built 1
 read_sdc constraints/brx_wideband.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+source flow/clock_balance.tcl
 report_clock_skew > $::env(FLOW)/reports/cts_skew.rpt
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100

@@ -19,4 +19,4 @@ read_spef $flow/final_$corner.spef
 
 set ::clock_tree_built 1
 read_sdc constraints/brx_wideband.sdc
-write_sdf -divider . -include_typs $flow/final_$corner.sdf
+write_sdf -divider . $flow/final_$corner.sdf
