@@ -11,6 +11,7 @@ export RTL
 
 MODES := wideband narrowband shift
 OPENROAD := openroad -no_init -exit -threads 4
+SIGNOFF_OUT := build/signoff
 
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 CELLS := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -151,6 +152,15 @@ $(FLOW)/views/brx_wideband_%.lib: $(FLOW)/final_%.sdf flow/views.tcl
 
 views: route $(foreach corner,$(CORNERS),$(FLOW)/views/brx_wideband_$(corner).lib)
 
+# sign-off of the routed design and the own checks on it; outside CI
+# The own checks run whatever the sign-off's verdict, and the target fails if either fails.
+.PHONY: signoff
+signoff: views
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/brx.toml -j 8 --out $(SIGNOFF_OUT)/brx; status=$$?; \
+	FLOW=$(FLOW) scripts/final_checks.sh || status=1; \
+	exit $$status
+
 # timing of the placed design in every mode
 timing: $(foreach mode,$(MODES),$(FLOW)/reports/place_$(mode).rpt)
 
@@ -177,7 +187,6 @@ clean-flow:
 	rm -rf $(FLOW)
 
 # test command of every landing
-SIGNOFF_OUT := build/signoff
 .PHONY: ci ci-function ci-checks ci-early picture
 
 ci: ci-function ci-checks ci-flow ci-early

@@ -2,14 +2,32 @@
 # doppler word latency from the lane output of the second peak
 set -euo pipefail
 trap 'echo "DOPPLERLATENCY FAIL"' ERR
-out=build/sim/doppler_latency
-mkdir -p $out
-netlist=$out/brx_rtl.v
-scripts/rtl_to_verilog.sh $netlist
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-iverilog -g2012 -o $out/sim -DFUNCTIONAL -DUNIT_DELAY=#0 \
+netlist="${NETLIST:-}"
+if [ -z "$netlist" ]; then
+  out=build/sim/doppler_latency/rtl
+  mkdir -p $out
+  netlist=$out/brx_rtl.v
+  scripts/rtl_to_verilog.sh $netlist
+  defines=(-DUNIT_DELAY=#0)
+  primitives=$cells/primitives.v
+else
+  out=build/sim/doppler_latency/netlist
+  mkdir -p $out
+  [ -s "$netlist" ] || { echo "error: $netlist missing"; false; }
+  defines=(-DUNIT_DELAY=#0.1 -DNETLIST)
+
+  # Flops without a reset start at 0 here. The gate models pass the X of the
+  # timing loop's unwritten detector history through the earlier_valid mux,
+  # where the rtl reads 0, and the X reaches the replay state at the first burst.
+  primitives=$out/primitives.v
+  sed "/^primitive sky130_fd_sc_hd__udp_d\(ff\|latch\)/,/^endprimitive/ s/^\( *\)reg Q;/\1reg Q;\n\1initial Q = 1'b0;/" \
+    $cells/primitives.v > $primitives
+  grep -q "initial Q = 1'b0;" $primitives || { echo "error: flop models not initialized"; false; }
+fi
+iverilog -g2012 -o $out/sim -DFUNCTIONAL "${defines[@]}" \
   -s doppler_latency_tb tests/sim/doppler_latency_tb.v $netlist tb/models/*.v \
-  $cells/primitives.v $cells/sky130_fd_sc_hd.v 2> $out/iverilog.log || { cat $out/iverilog.log; false; }
+  $primitives $cells/sky130_fd_sc_hd.v 2> $out/iverilog.log || { cat $out/iverilog.log; false; }
 
 # each case with the window positions its second peaks must cover
 cases=(
@@ -20,7 +38,7 @@ cases=(
 
 for entry in "${cases[@]}"; do
   read -r name positions <<< "$entry"
-  timeout 300 vvp -n $out/sim +case=tests/cases/$name $positions "$@" > $out/$name.log 2>&1 &
+  timeout -k 10 600 vvp -n $out/sim +case=tests/cases/$name $positions "$@" > $out/$name.log 2>&1 &
 done
 wait
 

@@ -1,16 +1,162 @@
 #!/usr/bin/env bash
 # clock mux switch under traffic: shortest clk_core phase and switch time
 set -euo pipefail
-out=build/sim/mode_switch
-mkdir -p $out
+trap 'echo "MODESWITCH FAIL"' ERR
 netlist="${NETLIST:-}"
-if [ -z "$netlist" ]; then
-  netlist=$out/brx_rtl.v
-  scripts/rtl_to_verilog.sh $netlist
-fi
+sdf="${SDF:-}"
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-iverilog -g2012 -o $out/sim -DFUNCTIONAL -DUNIT_DELAY=#0 \
-  -s mode_switch_tb tests/sim/mode_switch_tb.v $netlist tb/models/*.v \
-  $cells/primitives.v $cells/sky130_fd_sc_hd.v 2> $out/iverilog.log
-vvp -n $out/sim "$@" | tee $out/sim.log
-grep -q '^MODESWITCH PASS' $out/sim.log
+
+# rtl
+if [ -z "$netlist" ]; then
+  [ -z "$sdf" ] || { echo "error: SDF needs NETLIST"; false; }
+  out=build/sim/mode_switch/rtl
+  mkdir -p $out
+  scripts/rtl_to_verilog.sh $out/brx_rtl.v
+  iverilog -g2012 -o $out/sim -DFUNCTIONAL -DUNIT_DELAY=#0 \
+    -s mode_switch_tb tests/sim/mode_switch_tb.v $out/brx_rtl.v tb/models/*.v \
+    $cells/primitives.v $cells/sky130_fd_sc_hd.v 2> $out/iverilog.log || { cat $out/iverilog.log; false; }
+  timeout -k 10 600 vvp -n $out/sim "$@" | tee $out/sim.log
+  grep -q '^MODESWITCH PASS' $out/sim.log || exit 1
+  exit 0
+fi
+
+out=build/sim/mode_switch/netlist
+[ -z "$sdf" ] || out=build/sim/mode_switch/$(basename "$sdf" .sdf)
+mkdir -p $out
+for file in "$netlist" $sdf; do
+  [ -s "$file" ] || { echo "error: $file missing"; false; }
+done
+
+# Icarus splits SDF names at every dot, escaped or not, and looks up each SDF
+# instance by a linear search of the flat top, which took more than ten
+# minutes for the whole block. Names are therefore made plain, and only the
+# fan-in of the clk_core root, back to the flops outside the clock mux, is
+# annotated. These cells get the timing models under the name timed_*, while
+# the rest stays functional. No clock tree below a root is timed, because a
+# delay on part of a tree would make hold races in the zero-delay rest.
+python3 - "$netlist" "$out" $sdf <<'EOF'
+import re
+import sys
+
+netlist, out = sys.argv[1:3]
+sdf = sys.argv[3] if len(sys.argv) > 3 else None
+root = 'u_clock_mux_u_core_mux_u_cell'
+outputs = {'X', 'Y', 'Q', 'Q_N', 'GCLK', 'HI', 'LO', 'COUT', 'SUM', 'Z', 'dout0', 'dout1'}
+
+def plain(name):
+    return re.sub(r'[^A-Za-z0-9_]', '_', name)
+
+# plain names
+text = open(netlist).read()
+escaped = set(re.findall(r'\\(\S+)', text))
+existing = set(re.findall(r'(?<![\\\w$])([A-Za-z_]\w*)', re.sub(r'\\\S+', ' ', text)))
+names = {}
+for name in escaped:
+    names.setdefault(plain(name), []).append(name)
+clashes = [name for name, sources in names.items() if len(sources) > 1 or name in existing]
+if clashes:
+    sys.exit('error: plain names clash: ' + ' '.join(clashes[:5]))
+text = re.sub(r'\\(\S+)', lambda match: plain(match.group(1)), text)
+
+# cells, pins and drivers
+cell_re = re.compile(r'^ *(sky130_\w+) +(\w+) *\((.*?)\);', re.S | re.M)
+cells = {}
+driver = {}
+for match in cell_re.finditer(text):
+    pins = {pin: net.strip() for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', match.group(3))}
+    cells[match.group(2)] = (match.group(1), pins, match.start(1))
+    for pin, net in pins.items():
+        if pin in outputs and net:
+            driver[net] = match.group(2)
+if root not in cells:
+    sys.exit('error: no ' + root + ' in ' + netlist)
+
+# root fan-in, which ends at the flops outside the clock mux
+def sequential(cell):
+    return re.match(r'sky130_fd_sc_hd__(s?e?df|s?dl[^y])', cells[cell][0])
+
+cone = {root}
+todo = [root]
+while todo:
+    cell = todo.pop()
+    for pin, net in cells[cell][1].items():
+        source = driver.get(net)
+        if pin in outputs or not source or source in cone:
+            continue
+        if sequential(source) and not source.startswith('u_clock_mux_'):
+            continue
+        cone.add(source)
+        todo.append(source)
+with open(out + '/cone.txt', 'w') as listing:
+    for cell in sorted(cone):
+        listing.write(cells[cell][0] + ' ' + cell + '\n')
+
+if sdf:
+    positions = sorted(cells[cell][2] for cell in cone)
+    pieces = []
+    last = 0
+    for position in positions:
+        pieces.append(text[last:position])
+        pieces.append('timed_')
+        last = position
+    pieces.append(text[last:])
+    text = ''.join(pieces)
+
+    # sdf of the fan-in only
+    source = re.sub(r'\\([^A-Za-z0-9_])', '_', open(sdf).read()).rstrip()
+    if not source.endswith(')'):
+        sys.exit('error: sdf ends early')
+    divider = re.search(r'\(DIVIDER (\S)\)', source)
+    divider = divider.group(1) if divider else '.'
+    blocks = re.split(r'\n(?= \(CELL\n)', source[:-1])
+    kept = [blocks[0]]
+    found = {}
+    for block in blocks[1:]:
+        instance = re.search(r'\(INSTANCE\s*([^)\s]*)\s*\)', block)
+        if not instance:
+            sys.exit('error: unparsed sdf cell: ' + block[:200])
+        instance = instance.group(1)
+        if instance == '':
+            lines = [line for line in block.split('\n')
+                     if 'INTERCONNECT' not in line or line.split()[2].rsplit(divider, 1)[0] in cone]
+            kept.append('\n'.join(lines))
+        elif instance in cone:
+            block = re.sub(r'\n  \(TIMINGCHECK\n.*?\n  \)', '', block, flags=re.S)
+            kept.append(block.replace('(CELLTYPE "sky130_fd_sc_hd__', '(CELLTYPE "timed_sky130_fd_sc_hd__'))
+            found[instance] = block
+    missing = {cell for cell in cone - set(found) if not cells[cell][0].startswith('sky130_fd_sc_hd__conb')}
+    if missing:
+        sys.exit('error: no sdf delays for ' + ' '.join(sorted(missing)[:5]))
+    open(out + '/cone.sdf', 'w').write('\n'.join(kept) + '\n)\n')
+    iopath = re.search(r'\(IOPATH A0 Y \(([^)]*)\) \(([^)]*)\)', found.get(root, ''))
+    if not iopath:
+        sys.exit('error: no A0 to Y delay of the root in the sdf')
+    print('sdf root A0 to Y: rise (%s) fall (%s) ns' % iopath.groups())
+    print('%d cells annotated' % len(found))
+
+open(out + '/netlist.v', 'w').write(text)
+EOF
+
+# timing models of the fan-in, without FUNCTIONAL, under their own names
+# OpenSTA leaves the typical field of its triples empty, so -Tmax picks the
+# maximum. Icarus has no timing checks, so the TIMINGCHECK entries are dropped.
+defines=(-DFUNCTIONAL -DUNIT_DELAY=#0.1 -DNETLIST)
+timed=()
+if [ -n "$sdf" ]; then
+  iverilog -E -o $out/timed_cells.v $cells/sky130_fd_sc_hd.v
+  sed -i 's/^module sky130_/module timed_sky130_/' $out/timed_cells.v
+  timed=(-gspecify -ginterconnect -Tmax $out/timed_cells.v)
+  defines+=(-DSDF)
+fi
+
+iverilog -g2012 -o $out/sim "${defines[@]}" -s mode_switch_tb tests/sim/mode_switch_tb.v \
+  $out/netlist.v tb/models/*.v $cells/primitives.v $cells/sky130_fd_sc_hd.v "${timed[@]}" \
+  2> $out/iverilog.log || { grep -v 'warning:' $out/iverilog.log; false; }
+plusargs=()
+[ -z "$sdf" ] || plusargs=("+sdf=$out/cone.sdf")
+timeout -k 10 600 vvp -n $out/sim "${plusargs[@]}" "$@" | tee $out/sim.log
+if grep -q 'SDF ERROR' $out/sim.log; then
+  echo "error: annotation incomplete"
+  exit 1
+fi
+grep -q '^MODESWITCH PASS' $out/sim.log || exit 1

@@ -63,7 +63,69 @@ module doppler_latency_tb;
     .irq(irq)
   );
 
+  // probes: the registers at the unit boundaries. A netlist keeps them as
+  // flops named after the register, and the top seven bits of the Doppler
+  // word as the one sign flop doppler[24].
+`ifdef NETLIST
+  wire clk_core = dut.\u_clock_mux.u_core_mux.u_cell .Y;
+  wire [LANES*11-1:0] lane_corr_re = {
+    dut.\gen_lane[0].u_lane.corr_re[10]_reg .Q, dut.\gen_lane[0].u_lane.corr_re[9]_reg .Q,
+    dut.\gen_lane[0].u_lane.corr_re[8]_reg .Q, dut.\gen_lane[0].u_lane.corr_re[7]_reg .Q,
+    dut.\gen_lane[0].u_lane.corr_re[6]_reg .Q, dut.\gen_lane[0].u_lane.corr_re[5]_reg .Q,
+    dut.\gen_lane[0].u_lane.corr_re[4]_reg .Q, dut.\gen_lane[0].u_lane.corr_re[3]_reg .Q,
+    dut.\gen_lane[0].u_lane.corr_re[2]_reg .Q, dut.\gen_lane[0].u_lane.corr_re[1]_reg .Q,
+    dut.\gen_lane[0].u_lane.corr_re[0]_reg .Q
+  };
+  wire [LANES*11-1:0] lane_corr_im = {
+    dut.\gen_lane[0].u_lane.corr_im[10]_reg .Q, dut.\gen_lane[0].u_lane.corr_im[9]_reg .Q,
+    dut.\gen_lane[0].u_lane.corr_im[8]_reg .Q, dut.\gen_lane[0].u_lane.corr_im[7]_reg .Q,
+    dut.\gen_lane[0].u_lane.corr_im[6]_reg .Q, dut.\gen_lane[0].u_lane.corr_im[5]_reg .Q,
+    dut.\gen_lane[0].u_lane.corr_im[4]_reg .Q, dut.\gen_lane[0].u_lane.corr_im[3]_reg .Q,
+    dut.\gen_lane[0].u_lane.corr_im[2]_reg .Q, dut.\gen_lane[0].u_lane.corr_im[1]_reg .Q,
+    dut.\gen_lane[0].u_lane.corr_im[0]_reg .Q
+  };
+  wire lane_result_valid = dut.\gen_lane[0].u_lane.result_valid_reg .Q;
+  wire doppler_valid = dut.doppler_valid_reg.Q;
+  wire [31:0] doppler = {
+    {7{dut.\doppler[24]_reg .Q}},
+    dut.\doppler[24]_reg .Q, dut.\doppler[23]_reg .Q, dut.\doppler[22]_reg .Q,
+    dut.\doppler[21]_reg .Q, dut.\doppler[20]_reg .Q, dut.\doppler[19]_reg .Q, dut.\doppler[18]_reg .Q,
+    dut.\doppler[17]_reg .Q, dut.\doppler[16]_reg .Q, dut.\doppler[15]_reg .Q, dut.\doppler[14]_reg .Q,
+    dut.\doppler[13]_reg .Q, dut.\doppler[12]_reg .Q, dut.\doppler[11]_reg .Q, dut.\doppler[10]_reg .Q,
+    dut.\doppler[9]_reg .Q, dut.\doppler[8]_reg .Q, dut.\doppler[7]_reg .Q, dut.\doppler[6]_reg .Q,
+    dut.\doppler[5]_reg .Q, dut.\doppler[4]_reg .Q, dut.\doppler[3]_reg .Q, dut.\doppler[2]_reg .Q,
+    dut.\doppler[1]_reg .Q, dut.\doppler[0]_reg .Q
+  };
+  wire doppler_start = dut.doppler_start_reg.Q;
+  wire [10:0] c2_re = {
+    dut.\c2_re[10]_reg .Q, dut.\c2_re[9]_reg .Q, dut.\c2_re[8]_reg .Q, dut.\c2_re[7]_reg .Q,
+    dut.\c2_re[6]_reg .Q, dut.\c2_re[5]_reg .Q, dut.\c2_re[4]_reg .Q, dut.\c2_re[3]_reg .Q,
+    dut.\c2_re[2]_reg .Q, dut.\c2_re[1]_reg .Q, dut.\c2_re[0]_reg .Q
+  };
+  wire [10:0] c2_im = {
+    dut.\c2_im[10]_reg .Q, dut.\c2_im[9]_reg .Q, dut.\c2_im[8]_reg .Q, dut.\c2_im[7]_reg .Q,
+    dut.\c2_im[6]_reg .Q, dut.\c2_im[5]_reg .Q, dut.\c2_im[4]_reg .Q, dut.\c2_im[3]_reg .Q,
+    dut.\c2_im[2]_reg .Q, dut.\c2_im[1]_reg .Q, dut.\c2_im[0]_reg .Q
+  };
+  wire [8:0] peak_spacing = {
+    dut.\spacing[8]_reg .Q, dut.\spacing[7]_reg .Q, dut.\spacing[6]_reg .Q, dut.\spacing[5]_reg .Q,
+    dut.\spacing[4]_reg .Q, dut.\spacing[3]_reg .Q, dut.\spacing[2]_reg .Q, dut.\spacing[1]_reg .Q,
+    dut.\spacing[0]_reg .Q
+  };
+  wire pair_valid = dut.pair_valid_reg.Q;
+`else
   wire clk_core = dut.clk_core;
+  wire [LANES*11-1:0] lane_corr_re = dut.lane_corr_re;
+  wire [LANES*11-1:0] lane_corr_im = dut.lane_corr_im;
+  wire lane_result_valid = dut.\gen_lane[0].u_lane.result_valid ;
+  wire doppler_valid = dut.\u_doppler.doppler_valid ;
+  wire [31:0] doppler = dut.\u_doppler.doppler ;
+  wire doppler_start = dut.\u_peak.doppler_start ;
+  wire [10:0] c2_re = dut.\u_peak.c2_re ;
+  wire [10:0] c2_im = dut.\u_peak.c2_im ;
+  wire [8:0] peak_spacing = dut.\u_peak.spacing ;
+  wire pair_valid = dut.\u_peak.pair_valid ;
+`endif
 
   // case files
   string case_dir;
@@ -250,33 +312,33 @@ module doppler_latency_tb;
     // values of the cycle that this edge ends
     for (lane = 0; lane < LANES; lane = lane + 1) begin
       slot = lane * HISTORY + cycle % HISTORY;
-      history_re[slot] = dut.lane_corr_re[11*lane +: 11];
-      history_im[slot] = dut.lane_corr_im[11*lane +: 11];
-      history_valid[slot] = dut.\gen_lane[0].u_lane.result_valid ;
+      history_re[slot] = lane_corr_re[11*lane +: 11];
+      history_im[slot] = lane_corr_im[11*lane +: 11];
+      history_valid[slot] = lane_result_valid;
     end
 
     // estimate ready
-    if (dut.\u_doppler.doppler_valid && !valid_before && pending) begin
+    if (doppler_valid && !valid_before && pending) begin
       latency = cycle - presented;
       measured = measured + 1;
       if (latency > worst) worst = latency;
       pending = 0;
       last_start_done = 1;
       last_start_latency = latency;
-      last_start_word = dut.\u_doppler.doppler ;
+      last_start_word = doppler;
       if (pending_final) begin
         check_word(final_burst, last_start_word, start_position, latency);
         pending_final = 0;
       end
     end
-    valid_before = dut.\u_doppler.doppler_valid ;
+    valid_before = doppler_valid;
     if (pending && cycle - presented > 4 * limit) begin
       fail("no doppler word after a start");
       pending = 0;
     end
 
     // estimator start: find the latest cycle in which a lane presented c2
-    if (dut.\u_peak.doppler_start ) begin
+    if (doppler_start) begin
       if (pending) superseded = superseded + 1;
       if (pending_final) fail("a new start before the accepted pair's word");
       found = -1;
@@ -284,14 +346,14 @@ module doppler_latency_tb;
       for (back = 1; back < HISTORY && back <= cycle; back = back + 1) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
           slot = lane * HISTORY + (cycle - back) % HISTORY;
-          if (history_valid[slot] && history_re[slot] == dut.\u_peak.c2_re && history_im[slot] == dut.\u_peak.c2_im ) begin
+          if (history_valid[slot] && history_re[slot] == c2_re && history_im[slot] == c2_im) begin
             if (found < 0) found = cycle - back;
             else if (cycle - back != found && back <= limit) repeats = repeats + 1;
           end
         end
       end
       if (repeats > 0) ambiguous = ambiguous + 1;
-      spacing = dut.\u_peak.spacing ;
+      spacing = peak_spacing;
       if (found < 0) begin
         fail("start with a c2 that no lane presented");
         pending = 0;
@@ -304,7 +366,7 @@ module doppler_latency_tb;
     end
 
     // accepted pair: its word comes from the latest start
-    if (dut.\u_peak.pair_valid ) begin
+    if (pair_valid) begin
       if (last_start_done)
         check_word(bursts, last_start_word, start_position, last_start_latency);
       else if (pending) begin

@@ -50,24 +50,69 @@ module mode_switch_tb;
     forever #12.195 aclk = ~aclk;
   end
 
+  // Inputs reach the pins 2 ns after the bench's clock edge. With an
+  // annotated root the block's flops clock later than the bench, and would
+  // otherwise take the new values in the same edge.
+  wire [11:0] #2 ddc_i_pin = ddc_i;
+  wire [11:0] #2 ddc_q_pin = ddc_q;
+  wire #2 ddc_valid_pin = ddc_valid;
+  wire [12:0] #2 awaddr_pin = awaddr;
+  wire #2 awvalid_pin = awvalid;
+  wire [31:0] #2 wdata_pin = wdata;
+  wire #2 wvalid_pin = wvalid;
+  wire [12:0] #2 araddr_pin = araddr;
+  wire #2 arvalid_pin = arvalid;
+
   brx dut (
     .clk_wb(clk_wb), .clk_nb(clk_nb), .aclk(aclk), .scan_clk(1'b0),
     .rst_n(rst_n), .aresetn(aresetn), .test_mode(1'b0), .scan_en(1'b0),
     .scan_in(8'h00), .scan_out(scan_out),
-    .ddc_i(ddc_i), .ddc_q(ddc_q), .ddc_valid(ddc_valid), .ddc_gain_hold(ddc_gain_hold),
+    .ddc_i(ddc_i_pin), .ddc_q(ddc_q_pin), .ddc_valid(ddc_valid_pin), .ddc_gain_hold(ddc_gain_hold),
     .rx_i(rx_i), .rx_q(rx_q), .rx_valid(rx_valid), .rx_ready(1'b1),
     .rx_first(rx_first), .rx_last(rx_last), .rx_sync(rx_sync), .rx_error(rx_error),
     .rx_doppler(rx_doppler),
-    .s_axi_awaddr(awaddr), .s_axi_awvalid(awvalid), .s_axi_awready(awready),
-    .s_axi_wdata(wdata), .s_axi_wstrb(4'hf), .s_axi_wvalid(wvalid), .s_axi_wready(wready),
+    .s_axi_awaddr(awaddr_pin), .s_axi_awvalid(awvalid_pin), .s_axi_awready(awready),
+    .s_axi_wdata(wdata_pin), .s_axi_wstrb(4'hf), .s_axi_wvalid(wvalid_pin), .s_axi_wready(wready),
     .s_axi_bresp(bresp), .s_axi_bvalid(bvalid), .s_axi_bready(1'b1),
-    .s_axi_araddr(araddr), .s_axi_arvalid(arvalid), .s_axi_arready(arready),
+    .s_axi_araddr(araddr_pin), .s_axi_arvalid(arvalid_pin), .s_axi_arready(arready),
     .s_axi_rdata(rdata), .s_axi_rresp(rresp), .s_axi_rvalid(rvalid), .s_axi_rready(1'b1),
     .irq(irq)
   );
 
-  // traffic on whatever clock drives the core
+  // probes: the root cell output and the select at the synchronizer input
+`ifdef NETLIST
+  wire clk_core = dut.u_clock_mux_u_core_mux_u_cell.Y;
+  wire root_input = dut.u_clock_mux_u_core_mux_u_cell.A0;
+  wire select_at_mux = dut.u_clock_mux_u_select_sync_stage1_reg.D;
+`else
   wire clk_core = dut.clk_core;
+  wire root_input = dut.\u_clock_mux.functional_n ;
+  wire select_at_mux = dut.select_narrowband;
+`endif
+
+`ifdef SDF
+  string sdf_file;
+  initial begin
+    if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      $display("error: no +sdf=FILE");
+      $display("MODESWITCH FAIL");
+      $finish;
+    end
+    $sdf_annotate(sdf_file, dut);
+  end
+`endif
+
+  // root delay, which shows whether the annotation took
+  real input_change = 0;
+  real root_rise = 0;
+  real root_fall = 0;
+  always @(root_input) input_change = $realtime;
+  always @(clk_core) begin
+    if (clk_core === 1'b1) root_rise = $realtime - input_change;
+    if (clk_core === 1'b0) root_fall = $realtime - input_change;
+  end
+
+  // traffic on whatever clock drives the core
   integer seed = 7;
   always @(posedge clk_core) begin
     ddc_valid <= 1'b1;
@@ -96,9 +141,9 @@ module mode_switch_tb;
   real switch_cycles = 0;
   real worst_cycles = 0;
   reg switching = 0;
-  always @(dut.select_narrowband) begin
+  always @(select_at_mux) begin
     select_time = $realtime;
-    target_nb = dut.select_narrowband;
+    target_nb = select_at_mux;
     switching = measuring;
   end
   // a core edge belongs to the source that rose within the insertion delay before it
@@ -157,6 +202,7 @@ module mode_switch_tb;
 
   reg [31:0] status;
   integer wait_count;
+  integer errors = 0;
   task wait_running(input narrowband);
     begin
       status = 0;
@@ -165,7 +211,10 @@ module mode_switch_tb;
         axi_read(13'h00c, status);
         wait_count = wait_count + 1;
       end
-      if (wait_count >= 400) $display("core did not start running");
+      if (wait_count >= 400) begin
+        $display("error: core did not start running");
+        errors = errors + 1;
+      end
     end
   endtask
 
@@ -191,7 +240,15 @@ module mode_switch_tb;
     $display("FIGURE min_high_ns %0.3f", min_high);
     $display("FIGURE min_low_ns %0.3f", min_low);
     $display("FIGURE switch_cycles %0.2f", worst_cycles);
-    if (min_high >= limit_pulse && min_low >= limit_pulse && worst_cycles > 0 && worst_cycles <= limit_cycles && wait_count < 400)
+    $display("FIGURE root_rise_ns %0.3f", root_rise);
+    $display("FIGURE root_fall_ns %0.3f", root_fall);
+`ifdef SDF
+    if (root_rise <= 0 || root_fall <= 0) begin
+      $display("error: root delay not annotated");
+      errors = errors + 1;
+    end
+`endif
+    if (min_high >= limit_pulse && min_low >= limit_pulse && worst_cycles > 0 && worst_cycles <= limit_cycles && errors == 0)
       $display("MODESWITCH PASS");
     else
       $display("MODESWITCH FAIL");

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# scan shift through every chain of the stitched netlist
+set -euo pipefail
+trap 'echo "SCANFLUSH FAIL"' ERR
+netlist="${NETLIST:-build/flow/brx/final.v}"
+chains="${CHAINS:-build/flow/brx/reports/scan_chains.txt}"
+out=build/sim/scan_flush
+mkdir -p $out
+for file in "$netlist" "$chains"; do
+  [ -s "$file" ] || { echo "error: $file missing"; false; }
+done
+
+# chain report: eight chains, chain 7 on aclk, every line parsed
+pattern='^chain ([0-9]+) clock ([a-z_]+) length ([0-9]+) first ([^ ]+) last ([^ ]+)$'
+declare -A lengths
+while IFS= read -r line; do
+  [[ "$line" =~ $pattern ]] || { echo "error: unparsed chain line: $line"; false; }
+  chain=${BASH_REMATCH[1]}
+  clock=${BASH_REMATCH[2]}
+  expected=clk_core
+  [ "$chain" = 7 ] && expected=aclk
+  [ "$clock" = "$expected" ] || { echo "error: chain $chain on $clock, not $expected"; false; }
+  [ -z "${lengths[$chain]:-}" ] || { echo "error: chain $chain listed twice"; false; }
+  lengths[$chain]=${BASH_REMATCH[3]}
+
+  # the report escapes brackets, the netlist escapes whole names
+  for end in "${BASH_REMATCH[4]}" "${BASH_REMATCH[5]}"; do
+    instance=${end//\\/}
+    grep -qF -e "\\$instance " -e " $instance (" "$netlist" || { echo "error: $instance of chain $chain not in $netlist"; false; }
+  done
+done < "$chains"
+plusargs=()
+for chain in 0 1 2 3 4 5 6 7; do
+  [ -n "${lengths[$chain]:-}" ] || { echo "error: chain $chain not in $chains"; false; }
+  plusargs+=("+length$chain=${lengths[$chain]}")
+done
+[ ${#lengths[@]} = 8 ] || { echo "error: ${#lengths[@]} chains in $chains"; false; }
+
+# flop outputs change 0.1 ns after the clock, so that a flop deeper in the
+# clock tree, which sees its edge some delta cycles later, still takes the old bit
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+iverilog -g2012 -o $out/sim -DFUNCTIONAL -DUNIT_DELAY=#0.1 \
+  -s scan_flush_tb tests/sim/scan_flush_tb.v "$netlist" tb/models/*.v \
+  $cells/primitives.v $cells/sky130_fd_sc_hd.v 2> $out/iverilog.log || { cat $out/iverilog.log; false; }
+timeout -k 10 900 vvp -n $out/sim "${plusargs[@]}" "$@" | tee $out/sim.log
+grep -q '^SCANFLUSH PASS' $out/sim.log || exit 1
