@@ -66,6 +66,21 @@ set_input_delay {*}$axi_arrival -min 0.0 $axi_inputs
 set_output_delay {*}$axi_arrival -max [expr {0.40 * $axi_period}] $axi_outputs
 set_output_delay {*}$axi_arrival -min 0.0 $axi_outputs
 
+# scan ports
+# In the functional modes scan_in reaches no flop and scan_out shows the last flop of its
+# chain. They keep the shift mode's 40% outside, against the clock of their chain: aclk for
+# chain 7, clk_core for the others.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_arrival -max [expr {0.40 * $core_period}] $core_scan_in
+set_input_delay {*}$core_arrival -min 0.0 $core_scan_in
+set_output_delay {*}$core_arrival -max [expr {0.40 * $core_period}] $core_scan_out
+set_output_delay {*}$core_arrival -min 0.0 $core_scan_out
+set_input_delay {*}$axi_arrival -max [expr {0.40 * $axi_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$axi_arrival -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$axi_arrival -max [expr {0.40 * $axi_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$axi_arrival -min 0.0 [get_ports {scan_out[7]}]
+
 # resets
 # rst_n and aresetn are asynchronous and reach only synchronizers, so they are bounded to
 # 12 ns without a hold check.
