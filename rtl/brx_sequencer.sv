@@ -323,20 +323,32 @@ module brx_sequencer #(
   end
 
   // events
-  logic [2:0] overflow_backlog;
-  logic [2:0] overflow_total;
+  // Overflow events leave at most one in 16 cycles, because the registers count them through
+  // a toggle synchronized into aclk, which must settle between two flips.
+  logic [3:0] overflow_backlog;
+  logic [4:0] overflow_total;
+  logic [3:0] overflow_spacing;
+  logic       overflow_release;
 
-  assign overflow_total = overflow_backlog + 3'(dropped) + 3'(expire) + 3'(buffer_error);
+  assign overflow_total = 5'(overflow_backlog) + 5'(dropped) + 5'(expire) + 5'(buffer_error);
+  assign overflow_release = overflow_total != 5'd0 && overflow_spacing == 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_backlog <= '0;
+      overflow_spacing <= '0;
       event_overflow <= 1'b0;
       event_burst_done <= 1'b0;
       event_abort <= 1'b0;
     end else begin
-      event_overflow <= overflow_total != 3'd0;
-      overflow_backlog <= (overflow_total != 3'd0) ? overflow_total - 3'd1 : 3'd0;
+      event_overflow <= overflow_release;
+      if (overflow_release) begin
+        overflow_backlog <= (overflow_total > 5'd16) ? 4'd15 : 4'(overflow_total - 5'd1);
+        overflow_spacing <= 4'd15;
+      end else begin
+        overflow_backlog <= (overflow_total > 5'd15) ? 4'd15 : 4'(overflow_total);
+        overflow_spacing <= overflow_spacing - 4'(overflow_spacing != 4'd0);
+      end
       event_burst_done <= finish;
       event_abort <= replay_state == ACTIVE && !overflow && stop;
     end
