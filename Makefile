@@ -129,12 +129,24 @@ $(FLOW)/route.inputs: flow/settings.tcl flow/route_antennas.tcl $(FLOW)/detail_r
 $(FLOW)/route.odb: $(FLOW)/route.inputs
 	$(OPENROAD) -log $(FLOW)/logs/route_antennas.log flow/route_antennas.tcl
 
-# filler cells and the final database, DEF and netlists
-$(FLOW)/final.inputs: flow/settings.tcl flow/finish.tcl $(FLOW)/route.odb FORCE
+# filler cells
+$(FLOW)/fill.inputs: flow/settings.tcl flow/finish.tcl flow/rename_nets.tcl $(FLOW)/route.odb FORCE
+	$(hash)
+
+$(FLOW)/fill.odb: $(FLOW)/fill.inputs
+	$(OPENROAD) -log $(FLOW)/logs/finish.log flow/finish.tcl
+
+$(FLOW)/fill_%.spef: $(FLOW)/fill.odb flow/extract.tcl
+	STAGE=fill CORNER=$* $(OPENROAD) -log $(FLOW)/logs/extract_fill_$*.log flow/extract.tcl
+
+# repair on the extracted wires and routing of the changed nets; the final database, DEF
+# and netlist
+$(FLOW)/final.inputs: flow/settings.tcl flow/eco.tcl flow/rename_nets.tcl $(SDC) $(FLOW)/fill.odb $(FLOW)/fill_ss.spef \
+		$(FLOW)/fill_ff.spef FORCE
 	$(hash)
 
 $(FLOW)/final.odb: $(FLOW)/final.inputs
-	$(OPENROAD) -log $(FLOW)/logs/finish.log flow/finish.tcl
+	$(OPENROAD) -log $(FLOW)/logs/eco.log flow/eco.tcl
 
 $(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py > $(FLOW)/logs/gds.log 2>&1 || { tail $(FLOW)/logs/gds.log; exit 1; }
@@ -142,7 +154,7 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
 # parasitics and delays at each corner
 CORNERS := ss tt ff
 $(FLOW)/final_%.sdf: $(FLOW)/final.odb flow/extract.tcl $(SDC)
-	CORNER=$* $(OPENROAD) -log $(FLOW)/logs/extract_$*.log flow/extract.tcl
+	STAGE=final CORNER=$* $(OPENROAD) -log $(FLOW)/logs/extract_$*.log flow/extract.tcl
 
 route: $(FLOW)/final.gds $(foreach corner,$(CORNERS),$(FLOW)/final_$(corner).sdf)
 

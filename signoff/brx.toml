@@ -1,4 +1,4 @@
-include = "signoff/brx.limits.toml"
+include = ["signoff/brx.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 
 [files]
