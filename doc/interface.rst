@@ -116,7 +116,12 @@ middle of a chip's frequency pulse (TEMPLATE_PHASE 2 for the model's
 templates), and TIMING_PHASE 0x800000 then puts the strobes on the chip
 centres with chip 4 as the first sync chip.
 Counters are 32 bits, wrap, and are cleared only by rst_n. irq is high while
-any bit is set in both IRQ_STATUS and IRQ_ENABLE.
+any bit is set in both IRQ_STATUS and IRQ_ENABLE. Events reach the counters
+and IRQ_STATUS through a synchronizer into aclk, a few aclk cycles after the
+core cycle that causes them. Overflow events that fall close together are
+queued in the core and counted one in every 16 core cycles, so each is
+counted once whatever the phase of aclk; at most 15 can wait, and a sixteenth
+within that time is not counted.
 
 Configuration registers (THRESHOLD to LOOP_GAIN) may be written at any time
 and read back at once, but the core takes them when it starts running, so a

@@ -484,6 +484,22 @@ the middle band, and 1.0 ns for branches, unit clock gates and leaves. The
 trunk is built by script and the tree builder runs only on the tap nets
 below it.
 
+The trunk as built has a clkbuf_16 beside the root that drives the drop to
+the middle of the band, where two clkbuf_16 drive the west and east halves
+of the spine. Each half ends in two taps, and the four taps split the
+register and SRAM clock pins into groups of equal count by position. The two
+unit clock gates hang on a clkbuf_16 of their own beside the root, one level
+above the taps, because a gate's tree is one level deeper than a tap's. The
+tree builder then runs on the tap nets, the gated nets and the aclk net; its
+root buffer beside each tap is removed, so that the tap drives the first
+branches itself, and a gate whose tree would clock ahead of every tap gets a
+delay cell on its clock pin. aclk has a clkbuf_16 beside its test mux. The
+clock pins drive only the gates of the mux, and a clkbuf_2 takes the mux's
+own flops.
+
+The block is flat, with no hardened partition, so timing across levels is
+the block's own sign-off timing and no separate flat analysis applies.
+
 Floorplan
 ---------
 
@@ -560,6 +576,14 @@ clock mux enable flops and the reset synchronizers are left off the chains,
 and no chain ends on a synchronizer's first stage. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` with scan_en on the test pin. Capture uses
 scan_clk as well.
+
+The clk_core flops are cut into seven strips of equal count from west to
+east, and each chain runs south through the western half of its strip and
+back north through the eastern half, so both ends lie near the scan pins. A
+synchronizer's first stage is stitched directly ahead of the flop that it
+drives. Chains 0 to 6 hold about 1,038 flops each and chain 7 about 450; the
+flow writes the exact lengths to reports/scan_chains.txt, which the scan
+shift simulation reads.
 
 Verification
 ------------

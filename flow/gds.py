@@ -13,7 +13,8 @@ def fail(message):
 
 
 kit = os.environ["PDK_ROOT"] + "/sky130A"
-flow = os.environ["FLOW"]
+# The reader takes relative LEF paths from the DEF's folder, so every path is absolute.
+flow = os.path.abspath(os.environ["FLOW"])
 srams = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
 
 # The SRAM LEFs name no FOREIGN cell, so the reader would keep their abstracts. Copies that
