@@ -223,7 +223,6 @@ ci-checks:
 ci-early: ci-flow
 	signoff run signoff/brx.toml --early $(FLOW)/global_place.odb --out $(SIGNOFF_OUT)/ci-early
 
-# layout picture of the placed design, flops coloured by unit
-picture: $(FLOW)/place.odb scripts/layout_picture.tcl scripts/layout_picture.py
-	ODB=$(FLOW)/place.odb BOXES=$(FLOW)/reports/boxes.txt $(OPENROAD) scripts/layout_picture.tcl
-	python3 scripts/layout_picture.py $(FLOW)/reports/boxes.txt doc/layout.png
+# layout picture of the routed design, from its GDS
+picture: $(FLOW)/final.gds scripts/route_picture.py
+	GDS=$(FLOW)/final.gds PICTURE=doc/layout.png klayout -zz -r scripts/route_picture.py
