@@ -123,7 +123,7 @@ $(FLOW)/detail_route.odb: $(FLOW)/detail_route.inputs
 	$(OPENROAD) -log $(FLOW)/logs/detail_route.log flow/detail_route.tcl
 
 # antenna repair on the routed wires
-$(FLOW)/route.inputs: flow/settings.tcl flow/route_antennas.tcl $(FLOW)/detail_route.odb FORCE
+$(FLOW)/route.inputs: flow/settings.tcl flow/route_antennas.tcl flow/reroute_nets.tcl $(FLOW)/detail_route.odb FORCE
 	$(hash)
 
 $(FLOW)/route.odb: $(FLOW)/route.inputs
@@ -141,7 +141,7 @@ $(FLOW)/fill_%.spef: $(FLOW)/fill.odb flow/extract.tcl
 
 # repair on the extracted wires and routing of the changed nets; the final database, DEF
 # and netlist
-$(FLOW)/final.inputs: flow/settings.tcl flow/eco.tcl flow/rename_nets.tcl $(SDC) $(FLOW)/fill.odb $(FLOW)/fill_ss.spef \
+$(FLOW)/final.inputs: flow/settings.tcl flow/eco.tcl flow/rename_nets.tcl flow/reroute_nets.tcl $(SDC) $(FLOW)/fill.odb $(FLOW)/fill_ss.spef \
 		$(FLOW)/fill_ff.spef FORCE
 	$(hash)
 

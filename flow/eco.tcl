@@ -21,47 +21,48 @@ report_worst_slack -min >> $reports/eco_before.rpt
 report_tns >> $reports/eco_before.rpt
 report_check_types -max_slew -max_capacitance -violators >> $reports/eco_before.rpt
 
-# cells before the repair
+# two rounds of repair on extracted wires
+# The first round reads the extraction of the filled database. A net that the repair adds
+# has no extracted wire, so its driver is sized as if it drove nothing; the second round
+# extracts the routed result again and sizes those drivers on their real wires.
+source flow/reroute_nets.tcl
+set_dont_use sky130_fd_sc_hd__clkbuf_1
 set block [ord::get_db_block]
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define_process_corner -ext_model_index 0 X
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
 
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -repair_tns 100
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-check_placement -verbose
-
-# The wires of every net that touches a new, resized or moved cell are routed again.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+for {set round 1} {$round <= 2} {incr round} {
+    if {$round > 1} {
+        foreach corner {ss ff} model {max min} {
+            extract_parasitics -ext_model_file $rules.$model.calibre
+            write_spef $::env(FLOW)/eco_$corner.spef
+        }
+        read_spef -corner ss $::env(FLOW)/eco_ss.spef
+        read_spef -corner ff $::env(FLOW)/eco_ff.spef
     }
+    set before [cell_places]
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.15 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05 -repair_tns 100
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    check_placement -verbose
+    puts "eco round $round:"
+    remove_changed_wires $before
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
+    detailed_route -output_drc $reports/eco_route_drc_$round.rpt -verbose 1
 }
-foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $reports/antenna_eco_$round.rpt]
     puts "eco antenna round $round: $violations nets"
     if {$violations == 0} break
+    set before [cell_places]
     repair_antennas -ratio_margin 10
     detailed_placement
+    remove_changed_wires $before
     detailed_route -output_drc $reports/eco_antenna_drc_$round.rpt -verbose 1
 }
 

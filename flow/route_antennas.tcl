@@ -6,14 +6,17 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # antennas after detailed routing
 # Long met1 runs that global routing did not foresee still break the side-area rule here.
 # Diodes go in beside the gates and the router then joins them.
+source flow/reroute_nets.tcl
 set reports $::env(FLOW)/reports
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas -report_file $reports/antenna_round_$round.rpt]
     puts "antenna round $round: $violations nets"
     if {$violations == 0} break
+    set before [cell_places]
     repair_antennas -ratio_margin 10
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
+    remove_changed_wires $before
     detailed_route -output_drc $reports/route_antennas_drc_$round.rpt -verbose 1
 }
 if {[check_antennas -report_file $reports/antenna_route.rpt] != 0} {

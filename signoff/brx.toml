@@ -21,6 +21,18 @@ lef = "build/flow/brx/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM Liberty limits these inputs to 0.04 ns, which no sky130hd driver meets; its tables are flat, so the SDC's 1.0 ns limit holds them"
 
+# scan ports in the functional modes, with the shift mode's 40% outside against the clock of
+# their chain
+[[timing.port]]
+name = "scan_in*"
+modes = ["wideband", "narrowband"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["wideband", "narrowband"]
+output_pct = [0, 40]
+
 [[mode]]
 name = "wideband"
 sdc = ["constraints/brx_wideband.sdc"]

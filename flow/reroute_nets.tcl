@@ -1,0 +1,54 @@
+# nets to route again after cells were added, resized or moved on a routed block
+# The wires of every net on a changed cell are removed, and so are those of the cells
+# within 5 um of it: a new diode or buffer can take the only access point of a neighbour's
+# pin, which the router then reports as DRT-1231 on a net that was not touched.
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $places
+}
+
+proc remove_changed_wires {before} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu 5]
+    set bin [ord::microns_to_dbu 20]
+
+    set bins {}
+    set changed {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
+    }
+
+    set nets {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $bins "$bx $by"]} continue
+                foreach near [dict get $bins "$bx $by"] {
+                    set other [$near getBBox]
+                    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+                    foreach iterm [$near getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+                    }
+                }
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "[llength $changed] cells changed, [dict size $nets] nets to route again"
+}
