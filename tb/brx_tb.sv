@@ -6,6 +6,7 @@ module brx_tb;
   localparam int WRITES_MAX = 256;
   localparam int AXI_TIMEOUT = 400;
   localparam real SETTLE_NS = 1.0;
+  localparam int DROP_OFFSET_MAX = 128;
 
   // register map
   localparam logic [12:0] ADDR_ID = 13'h000;
@@ -108,6 +109,7 @@ module brx_tb;
   real   period_nb;
   real   period_axi;
   real   period_scan;
+  real   aclk_stretch;
   int    watchdog_us;
   bit    dump_beats;
   int    failures;
@@ -129,6 +131,11 @@ module brx_tb;
   bit          case_narrowband;
   int          burst_chips_override;
 
+  // comb pairs of the drop and expiry trials
+  logic [31:0] pair_doppler [5];
+  int          fifth_comb_index;
+  int          fifth_pair_end;
+
   // what the windows and registers hold
   logic [31:0] table_written [256];
   logic [31:0] templates_written [LANES_MAX * 256];
@@ -138,6 +145,8 @@ module brx_tb;
   // core side state, advanced once a cycle by core_engine
   bit          use_nb;
   int          core_cycle;
+  realtime     core_edge_time;
+  realtime     core_period_seen;
   event        core_tick;
   bit          send_enable;
   int          send_index;
@@ -282,9 +291,12 @@ module brx_tb;
   endtask
 
   task automatic run_aclk();
+    real stretch;
     #(7.53);
     forever begin
-      #(period_axi / 2.0);
+      stretch = aclk_stretch;
+      aclk_stretch = 0.0;
+      #(period_axi / 2.0 + stretch);
       aclk = !test_mode && !aclk;
     end
   endtask
@@ -317,6 +329,8 @@ module brx_tb;
         @(negedge clk_wb);
       end
       core_cycle++;
+      core_period_seen = $realtime - core_edge_time;
+      core_edge_time = $realtime;
       drive_sample();
       drive_ready();
       #(SETTLE_NS);
@@ -496,6 +510,29 @@ module brx_tb;
 
   task automatic core_cycles(input int count);
     repeat (count) @(core_tick);
+  endtask
+
+  // The next rising edge of aclk is moved onto the falling edge of clk_wb that
+  // starts a core cycle of the given parity, half a core cycle away from every
+  // edge at which the core can raise an event. aclk drifts from there by only
+  // 1 ps a core cycle.
+  task automatic align_aclk(input bit parity);
+    realtime rise;
+    realtime target;
+    int cycle;
+    @(posedge aclk);
+    rise = $realtime + period_axi;
+    target = core_edge_time;
+    cycle = core_cycle;
+    while (target < rise || cycle % 2 != int'(parity)) begin
+      target += core_period_seen;
+      cycle++;
+    end
+    aclk_stretch = target - rise;
+    @(posedge aclk);
+    if ($realtime - target > 0.002 || target - $realtime > 0.002) begin
+      fail($sformatf("bench: aclk rose at %0t, not on the falling clk_wb edge at %0t", $realtime, target));
+    end
   endtask
 
   task automatic axi_write_timed(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -1443,6 +1480,7 @@ module brx_tb;
 
     // expired and dropped descriptors
     run_queue();
+    run_drop_and_expiry();
   endtask
 
   // a first burst of 2,000 chips outlives the next three: two expire while
@@ -1517,6 +1555,135 @@ module brx_tb;
     check_case_counters(0, 0, 0, "BURST_CHIPS of zero");
     beat_mode = BEATS_NONE;
     burst_chips_override = -1;
+  endtask
+
+  // five comb pairs of one chip, sent with rx_ready low: the first two wait at
+  // the output, the third and fourth wait in the descriptor queue until their
+  // samples are overwritten, and the fifth finds the queue full
+  task automatic build_drop_case();
+    int position;
+    int spacing;
+    longint first_re;
+    longint first_im;
+    longint second_re;
+    longint second_im;
+    write_test_templates();
+    tap_correlation(0, test_phase(0), 1280, -768, 0, 63, first_re, first_im);
+    tap_correlation(0, test_phase(0), -768, -1280, 0, 63, second_re, second_im);
+    for (int sample = 0; sample < SAMPLES_MAX; sample++) begin
+      case_samples[sample] = 24'h0;
+    end
+    position = 20;
+    for (int pair = 0; pair < 5; pair++) begin
+      spacing = 255 + pair;
+      for (int tap = 0; tap < 64; tap++) begin
+        case_samples[position + 4 * tap] = {12'hD00, 12'h500};
+        case_samples[position + spacing + 4 * tap] = {12'hB00, 12'hD00};
+      end
+      pair_doppler[pair] = doppler_word(second_re * first_re + second_im * first_im,
+                                        second_im * first_re - second_re * first_im, spacing);
+      fifth_comb_index = position + spacing;
+      fifth_pair_end = position + spacing + 253;
+
+      // the fourth pair's samples are 2,100 old when the fifth arrives
+      position += pair == 3 ? 2100 : 600;
+    end
+    case_sample_count = fifth_pair_end + 200;
+    for (int pair = 0; pair < 5; pair++) begin
+      case_expected[pair] = {pair == 2 || pair == 3, 3'b011, pair_doppler[pair], 20'h0};
+      expected_mask[pair] = {56{1'b1}};
+    end
+    case_beat_count = 5;
+    case_name = "drop and expiry";
+  endtask
+
+  // Raising rx_ready lets the third pair expire. The later rx_ready rises, the
+  // later the expiry, and from some offset on the fifth pair comes while the
+  // queue is still full and is dropped.
+  task automatic drop_beside_expiry(input int offset, input bit parity, output bit dropped);
+    string what;
+    what = $sformatf("rx_ready %0d cycles after the fifth pair, aclk on cycle parity %0d", offset, parity);
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_status(32'h0, 100, what);
+    reg_write(ADDR_THRESHOLD, 32'(full_magnitude(0, test_phase(0), 1280, -768)));
+    reg_write(ADDR_SYNC, 32'h0000_0110);
+    reg_write(ADDR_TEMPLATE_PHASE, phase_word(lane_mask()));
+    reg_write(ADDR_BURST_CHIPS, 32'd1);
+    reg_write(ADDR_TIMING_PHASE, 32'h0);
+    read_counter_base();
+    reg_write(ADDR_IRQ_STATUS, 32'hF);
+    reg_write(ADDR_CTRL, CTRL_ENABLE);
+    wait_status(32'h1, 400, what);
+    use_nb = 0;
+
+    ready_mode = READY_LOW;
+    start_traffic(0);
+    wait (send_index > fifth_comb_index);
+    align_aclk((core_cycle + int'(parity)) % 2 == 1);
+    wait (send_index >= fifth_pair_end);
+    @(core_tick);
+    core_cycles(offset);
+    ready_mode = READY_HIGH;
+    wait (send_index >= send_count);
+    core_cycles(400);
+    report_mismatches();
+    beat_mode = BEATS_NONE;
+
+    // the fifth pair is either dropped or replayed after the fourth expires
+    dropped = expect_index == 4;
+    if (expect_index != 4 && expect_index != 5) begin
+      fail($sformatf("%s: %0d beats, expected 4 or 5", what, expect_index));
+    end
+    reg_expect(ADDR_OVERFLOW_COUNT, base_overflows + (dropped ? 3 : 2), 32'hFFFF_FFFF, {what, ": OVERFLOW_COUNT"});
+    reg_expect(ADDR_BURST_COUNT, base_bursts + (dropped ? 2 : 3), 32'hFFFF_FFFF, {what, ": BURST_COUNT"});
+    reg_expect(ADDR_FALSE_ALARM_COUNT, base_false_alarms, 32'hFFFF_FFFF, {what, ": FALSE_ALARM_COUNT"});
+    reg_expect(ADDR_LAST_DOPPLER, pair_doppler[dropped ? 1 : 4], 32'hFFFF_FFFF, {what, ": LAST_DOPPLER"});
+    reg_expect(ADDR_IRQ_STATUS, IRQ_BURST_DONE | IRQ_OVERFLOW, 32'hFFFF_FFFF, {what, ": IRQ_STATUS"});
+  endtask
+
+  // The first offset at which the fifth pair is dropped puts the drop one cycle
+  // ahead of the expiry. Both overflows must be counted with aclk on either
+  // side of the pair of cycles, so that offset is run on both parities.
+  task automatic run_drop_and_expiry();
+    int queued_at;
+    int dropped_at;
+    int middle;
+    bit dropped;
+    bit dropped_parity;
+
+    build_drop_case();
+    queued_at = 0;
+    dropped_at = DROP_OFFSET_MAX;
+    drop_beside_expiry(queued_at, 0, dropped);
+    if (dropped) begin
+      fail("drop and expiry: the fifth pair is dropped even when rx_ready rises with its last sample");
+      return;
+    end
+    drop_beside_expiry(dropped_at, 1, dropped);
+    if (!dropped) begin
+      fail($sformatf("drop and expiry: the fifth pair is still queued with rx_ready %0d cycles late", dropped_at));
+      return;
+    end
+    dropped_parity = 1;
+
+    // bisection on the offset
+    while (dropped_at - queued_at > 1) begin
+      middle = (queued_at + dropped_at) / 2;
+      drop_beside_expiry(middle, middle % 2 == 1, dropped);
+      if (dropped) begin
+        dropped_at = middle;
+        dropped_parity = middle % 2 == 1;
+      end else begin
+        queued_at = middle;
+      end
+    end
+    note($sformatf("drop and expiry: the fifth pair is dropped from an offset of %0d cycles", dropped_at));
+
+    // the same offset with aclk on the other parity
+    drop_beside_expiry(dropped_at, !dropped_parity, dropped);
+    if (!dropped) begin
+      fail($sformatf("drop and expiry: the fifth pair is queued at an offset of %0d cycles with aclk moved", dropped_at));
+    end
   endtask
 
   // two combs of 64 equal samples, four apart, the second turned by 90
@@ -2132,6 +2299,7 @@ module brx_tb;
     period_nb = 20.345;
     period_axi = 24.39;
     period_scan = 50.0;
+    aclk_stretch = 0.0;
     watchdog_us = 1500;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_root));
@@ -2153,6 +2321,8 @@ module brx_tb;
     windows_known = 0;
     use_nb = 0;
     core_cycle = 0;
+    core_edge_time = 0.0;
+    core_period_seen = 0.0;
     send_enable = 0;
     send_index = 0;
     send_count = 0;
