@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix now
 in the specification and the test or run that covers it. A row stays open
-until that test or run has passed. Covers that have not run yet are R2 on
-the routed netlist, R8's routing and LVS, R10, S5 and S6; every other cover
-has passed, in CI or in the run record it names.
+until that test or run has passed. R10 is open: its script ran on the routed
+database and reports skew and insertion over their limits at ss. S5 has no
+cover yet. Every other cover has passed, in CI, in the sign-off or in the
+run record it names.
 
 First review
 ------------
@@ -36,8 +37,9 @@ First review
      - critical
      - Inverting root (nor2 of the gated clocks, mux2i test mux, clock
        inverter on scan_clk) with a 90 ps duty budget.
-     - mode-switch simulation of the RTL now; of the routed netlist with SDF
-       at ss, tt and ff after routing.
+     - mode-switch simulation of the RTL, and of the routed netlist with SDF
+       at ss, tt and ff (scripts/final_checks.sh): shortest clk_core phase
+       6.031 ns (tt), switch 5.45 cycles of clk_nb at most.
    * - R3
      - An aresetn pulse reset enable and clock select in mid-burst. An
        rst_n during a window write left BVALID low for ever.
@@ -86,7 +88,8 @@ First review
      - Macro rows 20 um inside the core edges with tie cells in the strip,
        no soft blockage on the west side of a channel.
      - floorplan check (no macro input pin without a net), global routing
-       without pin-access errors, LVS.
+       without overflow (run 05), detailed routing without violations and
+       LVS passing in the sign-off (runs 07 and 08).
    * - R9
      - With LANES = 3 an eighth SRAM does not fit the south row.
      - major
@@ -99,7 +102,10 @@ First review
        insertion limit with no budget.
      - major
      - Budget of 0.75 ns root, 1.5 ns trunk, 1.0 ns branches.
-     - clock tree run and the skew and insertion script at ss and ff.
+     - clock tree runs 05, 07 and 08 and the skew and insertion script on
+       the routed database at ss and ff in both modes. Open: at ss the
+       insertion is 4.28 ns and the skew 0.93 ns; ff passes (1.58 ns,
+       0.36 ns).
    * - R11
      - Stage and SRAM read budgets were about 0.8 ns optimistic.
      - minor
@@ -168,6 +174,8 @@ Second review
      - Scan capture has unchecked hold paths between the aclk and clk_core
        trees.
      - major
-     - A capture view (test_mode 1, scan_en 0, scan_clk on both trees) is
-       added to the constraints and repaired after the clock tree.
-     - not built yet: clock tree stage.
+     - The shift mode's view, with scan_clk on both trees, times these
+       paths too; they are repaired for hold after the clock tree in a
+       session of their own (flow/capture_hold.tcl).
+     - run 05 (144 endpoints, worst -0.46 ns, before the repair); the
+       sign-off's shift mode holds them at every corner (run 08).

@@ -15,8 +15,15 @@ column names. Overflow and DRC wait for routing.
    03   first synthesis, two lanes           synthesis   -         -           -        -         -      468,190
    04a  one lane, ripple adders              placement   -10.12    -1,149.5    +0.06    -         -      not recorded
    04b  one lane, prefix adders              placement   -0.23     -0.67       +0.06    -         -      512,747
+   05   scan chains, trunk and tree          global rt.  met       0           +0.10    0         -      not recorded
+   06   first routed database, sign-off      sign-off    -1.43     -22.4       +0.105   0         1,709  539,064
+   07   balanced taps, one-round ECO         sign-off    -0.030    -0.062      +0.066   0         1      552,298
+   08   frozen RTL, two-round ECO            sign-off    +0.161    0           +0.083   0         1      558,910
    ===  ===================================  ==========  ========  ==========  =======  ========  =====  ================
 
-Narrowband and shift after run 04b: +4.06 ns and +4.41 ns, no TNS. The
-records are 01-model-loop-filter.rst, 02-own-rtl-checks.rst,
-03-first-synthesis-lanes.rst and 04-placement.rst.
+Narrowband and shift after run 04b: +4.06 ns and +4.41 ns, no TNS. From run
+06 on, the figures are the sign-off's, at ss for setup and at the worst
+corner for hold, with extracted parasitics; run 06's DRC count comes from
+SRAMs that the stream had placed wrongly. runs/signoff.csv holds the
+figures of run 08, written by ``signoff run --record``. Each run has a
+record of the same number in this folder.
