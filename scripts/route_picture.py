@@ -27,7 +27,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-if not view.save_image(out, 1400, 1000) is None and not os.path.exists(out):
+if not view.save_image(out, 980, 700) is None and not os.path.exists(out):
     print(f"{out} not written", file=sys.stderr)
     sys.exit(1)
 print(f"{out} written")
