@@ -65,6 +65,11 @@ utilization 49.8%, 2.51 m of signal wire and 486,827 vias.
    floorplan and chains       every rule, eight chains traced     pass
    =========================  ==================================  ========
 
+A copy of this build repaired with 20% slew and capacitance margin in the
+ECO (not committed) gave the same electrical misses in
+``signoff run --only slack,electrical,clocks``: the flow's timer reads these
+nets more than 20% faster than the sign-off's, for a reason not yet found.
+
 The clock tree at ss: root 1.08 ns, trunk 1.76 ns (taps at 2.71 to 2.84
 ns), branches 1.57 ns. The routed skew is twice the 0.46 ns that placement
 estimates gave in run 07, and its early end is the window flop above, which
