@@ -114,6 +114,5 @@ registry.
 Build products go to `build/`, which may be a link to a cache folder. A
 stage is redone when the content of one of its inputs changes. `make route`
 takes about 80 minutes on 15 cores (detailed routing runs on eight threads),
-and the sign-off about 25 more. `make ci` took 32 minutes from a clean
-checkout, 16 of them in global placement, which is above the 20 minutes
-aimed at.
+and the sign-off about 25 more. `.ci/run` (`make -j3 ci`) took 13.5
+minutes from a clean checkout of commit c2672ee with an empty HOME.
