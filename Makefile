@@ -21,6 +21,8 @@ CELLS := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(FLOW)/kit/$(sram).lib $(FLOW)/kit/$(sram).lef)
 SDC := $(wildcard constraints/*.sdc)
+# every stage sources the settings, and they source the placement padding
+SETTINGS := flow/settings.tcl flow/padding.tcl
 
 .PHONY: synth floorplan place cts route views ci-flow timing clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -59,7 +61,7 @@ $(FLOW)/synth.v: $(FLOW)/synth.inputs
 	yosys -q -l $(FLOW)/logs/synth.log -c flow/synth.tcl
 
 # floorplan, sram rows, pins and scan flops
-$(FLOW)/floorplan.inputs: flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl $(SDC) \
+$(FLOW)/floorplan.inputs: $(SETTINGS) flow/floorplan.tcl flow/scan_replace.tcl $(SDC) \
 		$(FLOW)/synth.v $(SRAM_VIEWS) $(CELLS) FORCE
 	$(hash)
 
@@ -67,70 +69,71 @@ $(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs
 	$(OPENROAD) -log $(FLOW)/logs/floorplan.log flow/floorplan.tcl
 
 # taps and port 1 ties
-$(FLOW)/tapcell.inputs: flow/settings.tcl flow/tapcell.tcl $(FLOW)/floorplan.odb FORCE
+$(FLOW)/tapcell.inputs: $(SETTINGS) flow/tapcell.tcl $(FLOW)/floorplan.odb FORCE
 	$(hash)
 
 $(FLOW)/tapcell.odb: $(FLOW)/tapcell.inputs
 	$(OPENROAD) -log $(FLOW)/logs/tapcell.log flow/tapcell.tcl
 
 # power grid
-$(FLOW)/power_grid.inputs: flow/settings.tcl flow/power_grid.tcl $(FLOW)/tapcell.odb FORCE
+$(FLOW)/power_grid.inputs: $(SETTINGS) flow/power_grid.tcl $(FLOW)/tapcell.odb FORCE
 	$(hash)
 
 $(FLOW)/power_grid.odb: $(FLOW)/power_grid.inputs
 	$(OPENROAD) -log $(FLOW)/logs/power_grid.log flow/power_grid.tcl
 
 # global placement
-$(FLOW)/global_place.inputs: flow/settings.tcl flow/global_place.tcl $(SDC) $(FLOW)/power_grid.odb FORCE
+$(FLOW)/global_place.inputs: $(SETTINGS) flow/global_place.tcl $(SDC) $(FLOW)/power_grid.odb FORCE
 	$(hash)
 
 $(FLOW)/global_place.odb: $(FLOW)/global_place.inputs
 	$(OPENROAD) -log $(FLOW)/logs/global_place.log flow/global_place.tcl
 
 # port buffers, repair and detailed placement
-$(FLOW)/place.inputs: flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl $(SDC) $(FLOW)/global_place.odb FORCE
+$(FLOW)/place.inputs: $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/clock_root.tcl flow/sram_buffers.tcl \
+		$(SDC) $(FLOW)/global_place.odb FORCE
 	$(hash)
 
 $(FLOW)/place.odb: $(FLOW)/place.inputs
 	$(OPENROAD) -log $(FLOW)/logs/place.log flow/place.tcl
 
 # clock trunk and tree, timing repair with propagated clocks
-$(FLOW)/cts.inputs: flow/settings.tcl flow/cts.tcl flow/clock_balance.tcl $(SDC) $(FLOW)/place.odb FORCE
+$(FLOW)/cts.inputs: $(SETTINGS) flow/cts.tcl flow/clock_balance.tcl $(SDC) $(FLOW)/place.odb FORCE
 	$(hash)
 
 $(FLOW)/cts_tree.odb: $(FLOW)/cts.inputs
 	$(OPENROAD) -log $(FLOW)/logs/cts.log flow/cts.tcl
 
 # hold repair of the test-mode capture paths, in the shift mode's view
-$(FLOW)/capture_hold.inputs: flow/settings.tcl flow/capture_hold.tcl $(SDC) $(FLOW)/cts_tree.odb FORCE
+$(FLOW)/capture_hold.inputs: $(SETTINGS) flow/capture_hold.tcl $(SDC) $(FLOW)/cts_tree.odb FORCE
 	$(hash)
 
 $(FLOW)/cts.odb: $(FLOW)/capture_hold.inputs
 	$(OPENROAD) -log $(FLOW)/logs/capture_hold.log flow/capture_hold.tcl
 
 # global routing, antenna repair and timing repair on its wires
-$(FLOW)/global_route.inputs: flow/settings.tcl flow/global_route.tcl $(SDC) $(FLOW)/cts.odb FORCE
+$(FLOW)/global_route.inputs: $(SETTINGS) flow/global_route.tcl flow/clock_balance.tcl $(SDC) $(FLOW)/cts.odb FORCE
 	$(hash)
 
 $(FLOW)/global_route.odb: $(FLOW)/global_route.inputs
 	$(OPENROAD) -log $(FLOW)/logs/global_route.log flow/global_route.tcl
 
 # detailed routing, eight threads
-$(FLOW)/detail_route.inputs: flow/settings.tcl flow/detail_route.tcl $(FLOW)/global_route.odb FORCE
+$(FLOW)/detail_route.inputs: $(SETTINGS) flow/detail_route.tcl $(FLOW)/global_route.odb FORCE
 	$(hash)
 
 $(FLOW)/detail_route.odb: $(FLOW)/detail_route.inputs
 	$(OPENROAD) -log $(FLOW)/logs/detail_route.log flow/detail_route.tcl
 
 # antenna repair on the routed wires
-$(FLOW)/route.inputs: flow/settings.tcl flow/route_antennas.tcl flow/reroute_nets.tcl $(FLOW)/detail_route.odb FORCE
+$(FLOW)/route.inputs: $(SETTINGS) flow/route_antennas.tcl flow/reroute_nets.tcl $(FLOW)/detail_route.odb FORCE
 	$(hash)
 
 $(FLOW)/route.odb: $(FLOW)/route.inputs
 	$(OPENROAD) -log $(FLOW)/logs/route_antennas.log flow/route_antennas.tcl
 
 # filler cells
-$(FLOW)/fill.inputs: flow/settings.tcl flow/finish.tcl flow/rename_nets.tcl $(FLOW)/route.odb FORCE
+$(FLOW)/fill.inputs: $(SETTINGS) flow/finish.tcl flow/rename_nets.tcl $(FLOW)/route.odb FORCE
 	$(hash)
 
 $(FLOW)/fill.odb: $(FLOW)/fill.inputs
@@ -141,7 +144,7 @@ $(FLOW)/fill_%.spef: $(FLOW)/fill.odb flow/extract.tcl
 
 # repair on the extracted wires and routing of the changed nets; the final database, DEF
 # and netlist
-$(FLOW)/final.inputs: flow/settings.tcl flow/eco.tcl flow/clock_eco.tcl flow/rename_nets.tcl flow/reroute_nets.tcl $(SDC) $(FLOW)/fill.odb $(FLOW)/fill_ss.spef \
+$(FLOW)/final.inputs: $(SETTINGS) flow/eco.tcl flow/clock_eco.tcl flow/rename_nets.tcl flow/reroute_nets.tcl $(SDC) $(FLOW)/fill.odb $(FLOW)/fill_ss.spef \
 		$(FLOW)/fill_ff.spef FORCE
 	$(hash)
 

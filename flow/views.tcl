@@ -95,8 +95,27 @@ foreach sram {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_
 }
 read_spef $flow/final_$corner.spef
 set ::clock_tree_built 1
+
+# input drivers
+# write_timing_model counts an input's driving cell into every arc from that input, clock
+# pins included, and the chip's timer then adds its own driver on top. The SDC's driving
+# cells are therefore kept out of this session and appended to the SDC view only.
+rename ::set_driving_cell ::views_set_driving_cell
+set ::driving_cells {}
+proc ::set_driving_cell {args} {
+    set objects [lindex $args end]
+    set ports [lsort [lmap object $objects { get_full_name $object }]]
+    lappend ::driving_cells [concat [lrange $args 0 end-1] [list "\[get_ports {$ports}\]"]]
+}
 read_sdc constraints/brx_$mode.sdc
+if {![llength $::driving_cells]} {
+    error "the SDC of $mode sets no driving cell, which the SDC view is to carry"
+}
 write_sdc -no_timestamp $views/brx_${mode}_$corner.sdc
+set file [open $views/brx_${mode}_$corner.sdc a]
+puts $file "\n# input drivers, left out of the timing model (flow/views.tcl)"
+foreach call $::driving_cells { puts $file "set_driving_cell [join $call]" }
+close $file
 
 # west and east port registers
 set forwarded [expr {[llength [get_clocks -quiet clk_core]] && [llength [get_ports -quiet clk_core_out]]}]
