@@ -25,6 +25,8 @@ column names. Overflow and DRC wait for routing.
    12   mode switch on the final netlist     netlist     -         -           -        -         -      -
    13   ECO repairing on the extraction      sign-off    +0.181    0           +0.050   0         0      548,580
    14   root buffer and source buffers, ECO  sign-off    +0.163    0           +0.073   0         0      548,646
+   15   release build from an empty folder   sign-off    +0.163    0           +0.073   0         0      548,646
+   16   mode switch on the release netlist   netlist     -         -           -        -         -      -
    ===  ===================================  ==========  ========  ==========  =======  ========  =====  ================
 
 Narrowband and shift after run 04b: +4.06 ns and +4.41 ns, no TNS. From run
@@ -32,5 +34,6 @@ Narrowband and shift after run 04b: +4.06 ns and +4.41 ns, no TNS. From run
 corner for hold, with extracted parasitics; run 06's DRC count comes from
 SRAMs that the stream had placed wrongly. runs/signoff.csv holds the
 figures written by ``signoff run --record``: run 08's, with power and the
-excepted endpoints renewed on run 14's database. Each run has a
+excepted endpoints renewed on run 14's database; run 15, whose routed
+database is byte for byte run 14's, passes the record check against them. Each run has a
 record of the same number in this folder.
