@@ -6,7 +6,9 @@ cases through it. Each row gives the failing case, its severity, the fix now
 in the specification and the test or run that covers it. A row stays open
 until that test or run has passed. Every cover has passed, in CI, in the
 sign-off or in the run record it names. R2 and C5 failed on run 11, where the
-mux drove the new tree's four root buffers, and pass on run 14.
+mux drove the new tree's four root buffers, and pass on run 14 and on run 15,
+the release build from an empty folder, whose routed database is byte for
+byte run 14's.
 
 The timing loop's history registers have no reset. In a four-state netlist
 simulation they turn the replay unknown until filled, although the gate mux
@@ -43,10 +45,11 @@ First review
      - Inverting root (nor2 of the gated clocks, mux2i test mux, clock
        inverter on scan_clk) with a 90 ps duty budget.
      - mode-switch simulation of the RTL, and of the routed netlist with SDF
-       at ss, tt and ff (scripts/final_checks.sh): run 14 gives 6.079 ns at
-       ss and 6.084 ns at tt at the mux output, switch 5.38 cycles of clk_nb
-       at most. Run 11 gave 5.978 ns at ss, with four root buffers on the
-       mux.
+       at ss, tt and ff (scripts/final_checks.sh): runs 14 and 15 give
+       6.079 ns at ss and 6.084 ns at tt at the mux output, switch 5.39
+       cycles of clk_nb at most; the top-level bench's run 16 on run 15's
+       netlist passes at all three corners. Run 11 gave 5.978 ns at ss,
+       with four root buffers on the mux.
    * - R3
      - An aresetn pulse reset enable and clock select in mid-burst. An
        rst_n during a window write left BVALID low for ever.
@@ -110,8 +113,9 @@ First review
      - major
      - Budget of 0.75 ns root, 1.5 ns trunk, 1.0 ns branches.
      - clock tree runs 05, 07, 08, 10 and 11 and the skew and insertion
-       script on the routed database at ss, tt and ff in both modes: run 11
-       gives 3.285 ns and 0.384 ns at ss (run 08: 4.28 ns and 0.93 ns).
+       script on the routed database at ss, tt and ff in both modes: runs
+       14 and 15 give 3.191 ns and 0.370 ns at ss, run 11 3.285 ns and
+       0.384 ns (run 08: 4.28 ns and 0.93 ns).
    * - R11
      - Stage and SRAM read budgets were about 0.8 ns optimistic.
      - minor
@@ -176,8 +180,10 @@ Second review
        and a clock buffer at the port, as a generated clock in each
        functional SDC (commit 80f3e3f).
      - bench runs mode_switch and reset_core with the neighbours' models on
-       clk_core_out; the latency table of the integration notes (run 11);
-       the third review's C3 to C5.
+       clk_core_out; the latency table of the integration notes (run 15);
+       the top-level bench's mode-switch record on the routed netlist (run
+       16: no soft chip lost or repeated at ss, tt or ff); the third
+       review's C3 to C5.
    * - S6
      - Scan capture has unchecked hold paths between the aclk and clk_core
        trees.
@@ -253,7 +259,7 @@ the full build of the final commit (runs/11-closure-build.rst).
        register, with the earliest and latest west and east port registers
        beside it.
      - latency table at ss, tt and ff from the routed database (make
-       views), run 14: 1.594 ns at ss to the reference register, west port
+       views), runs 14 and 15: 1.594 ns at ss to the reference register, west port
        registers 1.463 to 1.616 ns, east 1.559 to 1.756 ns; 0.943 ns at
        tt and 0.655 ns at ff.
    * - C5
@@ -264,7 +270,7 @@ the full build of the final commit (runs/11-closure-build.rst).
        inverter pair; the shortest phase is measured at the port.
      - mode-switch check at ss, tt and ff on the routed netlist with SDF,
        at the mux output and at clk_core_out. The check stops on a netlist
-       without the port and fails on a skewed SDF. Run 14 gives 6.064 ns
-       at the port at ss and tt; run 11 gave 5.862 ns at ss, when the mux
+       without the port and fails on a skewed SDF. Runs 14 and 15 give
+       6.064 ns at the port at ss and tt; run 11 gave 5.862 ns at ss, when the mux
        drove 46 fF (R2).
 

@@ -8,9 +8,13 @@ connects to it at pins on the north, west and east edges, at the ends of its
 met5 supply straps, and through the clock that it forwards to the
 down-converter and the despreader.
 
-Figures come from run 11, the build and sign-off of the final commit (run
-record "Run 11: closure build of the final commit"). A figure that run 11
-does not produce is named with the run that made it. The function of every
+Figures come from run 15, the release build: ``make signoff`` from an empty
+build folder in a clean checkout of the release's design and flow (run record
+"Run 15: release build"). Its routed database is byte for byte that of run
+14, and its stages up to the filled database are byte for byte those of run
+11, so a figure that an earlier record gives for either of those databases
+holds for run 15 too. A figure that run 15 does not produce is named with the
+run that made it. The function of every
 port and register is given in the interface specification, and the block's
 own design in the block specification.
 
@@ -20,11 +24,11 @@ Pins
 Pins sit on the routing tracks of their layer at the die edge: met2 pins of
 0.14 x 0.49 um on the north edge, met3 pins of 0.8 x 0.3 um on the west and
 east edges. The south edge has no pins. Positions below are pin centres in
-run 11, read from the final database, in um from the west edge (north pins)
+run 15, read from the final database, in um from the west edge (north pins)
 or from the south edge (side pins). Within a group, bus bits run in
 ascending order from west to east or from south to north.
 
-.. table:: Pin groups in run 11
+.. table:: Pin groups in run 15
 
    =====  ======================================  =====  ==========  ==========
    Edge   Ports, in order                         Pins   First (um)  Last (um)
@@ -123,9 +127,12 @@ A switch runs as follows:
    counts an abort.
 3. Poll STATUS.CLOCK_ACTIVE until it equals CLOCK_SELECT. The switch
    completes within eight clk_nb cycles after the select reaches the mux
-   (run 11, final netlist with SDF: 5.39 cycles at most). Neither clk_core
-   nor clk_core_out may carry a phase shorter than 6.0 ns. Run 11 meets
-   this at ff only (see Known misses and estimates).
+   (final netlist of run 15 with SDF at ss, tt and ff: 5.39 cycles at most
+   in the mode-switch check, and 6.40 cycles in the top-level bench's run 16,
+   for a request written while the previous switch was under way, counted
+   from that second write). Neither clk_core
+   nor clk_core_out may carry a phase shorter than 6.0 ns; run 15's
+   shortest is 6.064 ns, at clk_core_out at ss and tt.
 4. With ENABLE set, the core starts again from a cleared window once the
    switch has completed and the lane has reloaded its sign reference. Samples
    count from the rise of STATUS.RUNNING.
@@ -139,10 +146,11 @@ clk_core_out leaves the north edge as the last of the clock pins and carries
 clk_core, so the down-converter and the despreader switch sources with the
 block and run in phase with it. In test mode it carries scan_clk. Two equal
 clock inverters (clkinv_2) beside the mux output and a clkbuf_4 at the port
-drive it, chosen for their matched rise and fall delays. In run 11 the path
-from the mux output to the port rises later than it falls, by 0.12 ns at ss
-(0.606 against 0.490 ns), 0.03 ns at tt and 0.002 ns at ff, which shortens
-the high phase at the port.
+drive it, chosen for their matched rise and fall delays. In run 15 the path
+from the mux output to the port rises later than it falls, by 0.053 ns at ss
+(0.493 against 0.440 ns), 0.020 ns at tt and 0.005 ns at ff, which shortens
+the high phase at the port (6.064 ns at ss, against 6.117 ns at the mux
+output).
 
 The west and east port budgets count from the mean clock arrival at the
 core's registers (see Port timing). The chip's clock trees from clk_core_out
@@ -155,7 +163,7 @@ registers beside it (the registers that a west or east input reaches, or
 that drive a west or east output). ``make views`` prints these figures from
 the corner's extraction in the wideband and narrowband sessions.
 
-.. table:: Latency from clk_core_out, wideband (run 14)
+.. table:: Latency from clk_core_out, wideband (run 15)
 
    ======  ==============================================  ============  ==================  ==================
    Corner  Reference register                              Latency (ns)  West registers      East registers
@@ -166,10 +174,9 @@ the corner's extraction in the wideband and narrowband sessions.
    ff      last_doppler[12]_reg                            0.655         0.617 to 0.669      0.651 to 0.740
    ======  ==============================================  ============  ==================  ==================
 
-Run 14 added a clkbuf_16 between the mux and the root buffers, after the
-branch to clk_core_out, which raised this latency by about 0.24 ns at ss
-over run 11 (1.352 ns). Other figures in these notes are run 11's unless
-marked.
+The ECO's clkbuf_16 between the mux and the root buffers, after the branch
+to clk_core_out, raised this latency by about 0.24 ns at ss over run 11
+(1.352 ns), whose mux drove the root buffers alone.
 
 The reference register is the one nearest the mean at each corner, so it
 differs between corners. The west figures cover
@@ -227,7 +234,7 @@ corner, through a reference register that lies nearest that mean. The chip
 must deliver or take the data within the budget from that edge, with the
 minimum delay outside the block 0 ns for every port. The sign-off holds every
 port register of clk_core within 0.5 ns of the mean in wideband and 0.61 ns
-in narrowband (run 11: 0.17 ns at ss, 0.09 ns at ff, in both modes).
+in narrowband (run 15: 0.162 ns at ss, 0.085 ns at ff, in both modes).
 
 .. table:: Budgets outside the block
 
@@ -261,10 +268,10 @@ and east edges, where its own met5 grid meets them. The abstract gives each
 strap as a pin of its net over its whole length. The block has no other
 supply pins and the SRAMs take their supply from the straps above them.
 
-.. table:: Power and static drop in run 11 (sign-off workload, tt, 1.80 V)
+.. table:: Power and static drop in run 15 (sign-off workload, tt, 1.80 V)
 
    ========================================  =============
-   Figure                                    Run 11
+   Figure                                    Run 15
    ========================================  =============
    Power in the workload                     90.2 mW
    of which the six SRAMs (5 mW each added)  42.3 mW
@@ -287,7 +294,7 @@ Every clk_core and aclk register is a scan flop on one of eight chains,
 stitched by location. The clock mux enable flops and the reset synchronizers
 are not on chains. Chain n runs from scan_in[n] to scan_out[n].
 
-.. table:: Scan chains in run 11
+.. table:: Scan chains in run 15
 
    =====  ==========================  =====
    Chain  Clock in functional mode    Flops
@@ -319,10 +326,10 @@ Capture is not a timed mode of the sign-off. Its hold paths between the aclk
 and clk_core trees were repaired after clock tree synthesis in the shift
 mode's constraints, on placement estimates at ss and ff with a 0.1 ns
 margin. The sign-off's shift mode times the same flop inputs, because the
-scan flops' hold checks on D do not depend on scan_en. Run 11's worst hold
-there is +0.052 ns at ff, from u_regs.timing_phase_register[7]_reg on the
+scan flops' hold checks on D do not depend on scan_en. Run 15's worst hold
+there is +0.073 ns at ff, from u_regs.timing_phase_register[7]_reg on the
 aclk tree to initial_phase[7]_reg on the clk_core tree. The eight chains
-were flushed on the final netlist of run 11 without a mismatch.
+were flushed on the final netlist of run 15 without a mismatch.
 
 Views
 -----
@@ -354,9 +361,15 @@ source clock: clk_wb in wideband, clk_nb in narrowband, scan_clk in shift,
 and aclk for the AXI ports. clk_core_out has one positive unate arc from that
 pin, so the chip declares its forwarded clock as a generated clock
 (divide_by 1) on the instance's clk_core_out pin, with that pin as source.
-The constraint files name the block's internal reference registers, so they
-serve only with the block's netlist. In run 11 every wideband, narrowband
-and shift model has this arc for clk_core_out.
+The models are written without the input driving cells of the block's
+constraints (``sky130_fd_sc_hd__buf_2`` on every input), because the model
+writer counts a driving cell into every arc from its input, clock pins
+included, and the chip's timer adds its own driver on top. Each model's arcs
+therefore start at the block's pin and take the chip's slew there. The SDC
+view of each model carries the driving cells at its end, as the sign-off
+read them. The constraint files name the block's internal reference
+registers, so they serve only with the block's netlist. In run 15 every
+wideband, narrowband and shift model has this arc for clk_core_out.
 
 Known misses and estimates
 --------------------------
@@ -367,35 +380,23 @@ an estimate, in the sign-off and in the models. The drop assumes 5 mW for
 each SRAM. The models come from the flow's own extraction, not from the
 sign-off's.
 
-The rtl check of run 11 proves the final netlist equal to the RTL except at
-634 of 23,805 compare points, which rest on 64 random runs of 20,000 cycles
-without a difference.
+The rtl check of run 15 proves the final netlist equal to the RTL except at
+634 of 23,805 compare points, which rest on 20,000 random cycles without a
+difference.
 
-Run 11 ended in SIGNOFF FAIL. Its rtl and drc checks found nothing and
-failed only because their rows from run 08 were still in the pending list.
-The record check failed because the power (90.2 against 93.8 mW) and the
-count of excepted endpoints (3,655 against 3,543) moved from the figures
-recorded for run 08. The clock insertion and skew that run 08 missed are met
-(3.285 ns and 0.384 ns at ss in wideband, against 3.5 and 0.6 ns), the npc.2
-marker of run 08 is gone, and clk_core_out forwards the core clock. The open
-items are:
+Run 15 ends in SIGNOFF PASS, with every check passing or not applicable, and
+the block's own checks on the routed netlist and database pass at ss, tt and
+ff. One item stays in the pending list, on the function rather than the
+layout; the sign-off has no check on it:
 
-.. table:: Open items after run 11
+.. table:: Open items after run 15
 
    ================  ===============================================================
    Item              Figure
    ================  ===============================================================
-   mode switch       shortest high phase 5.978 ns at the mux output and 5.862 ns at
-                     clk_core_out at ss (5.984 and 5.950 ns at tt) against 6.0 ns.
-                     The shortest high and low phases add up to one clk_wb period,
-                     so the high phase is short in every wideband cycle, not only
-                     at a switch. The mux drives 46 fF and rises 0.25 ns later
-                     than it falls at ss.
-   electrical        2 pins over 1.0 ns of slew at ss, the NCO table's din0[22]
-                     (1.048 ns) and din0[19] (1.018 ns)
-   clocks            6 clock pins over 150 ps at tt in wideband and narrowband, the
-                     mux's own flops (worst u_clock_mux.u_select_sync.stage1_reg,
-                     178.65 ps)
    timing loop       at 10 dB SNR 83% of 820 quarter-chip starts settle within 1/16
-                     chip by chip 320, and 99.8% of 942 at 15 dB (model run 09)
+                     chip by chip 320, and 99.8% of 942 at 15 dB (model run 09).
+                     Nearly every miss has settled and then leaves the band on the
+                     loop's jitter (0.025 chip rms); no loop gain setting that the
+                     registers allow does better in the model.
    ================  ===============================================================
