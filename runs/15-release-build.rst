@@ -34,6 +34,13 @@ Verdicts
   set in report.json and no check left out. The release bars add nothing
   that this build misses; the pending row timing_loop_10db names no check
   of the sign-off.
+- ``make signoff SIGNOFF_OUT=build/signoff-release-commit`` in the same clone
+  after it was brought to commit fd7147c (this record, the README at 1.0 and
+  the documents; no flow, RTL, constraint, script or configuration file
+  changed): every stage's input hashes were unchanged, so no stage ran, and
+  the sign-off and own checks ran again on the same build. ``SIGNOFF PASS
+  brx: 30 passed; not applicable: frozen, rebuilt, levels, faults``, every
+  own check passed, and the target exited 0.
 
 Repeatability
 -------------

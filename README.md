@@ -33,6 +33,9 @@ scripts/final_checks.sh, in one invocation of about 2 hours on 15 cores.
 - scripts/final_checks.sh passes every check at ss, tt and ff.
 - `signoff run signoff/brx.toml --release` on the same build ends in
   **SIGNOFF PASS** as well (report.json: release true, no check left out).
+- `make signoff` on commit fd7147c (the documents at 1.0) in the same clone
+  redid no stage, since no stage input changed, and ended in SIGNOFF PASS
+  with every own check passing.
 - The routed database, netlist and DEF of run 15 are byte for byte those of
   run 14, and its GDS, SPEF and SDF differ from run 14's only in their time
   stamps. Every stage database up to the filled one is byte for byte run
@@ -164,5 +167,6 @@ Build products go to `build/`, which may be a link to a cache folder. A
 stage is redone when the content of one of its inputs changes. `make signoff`
 took 1 hour 58 minutes from an empty folder on 15 cores (run 15): 83 minutes to the
 routed and repaired database with its views, the sign-off and own checks the
-rest. `.ci/run` (`make -j3 ci`) took 16.1 minutes from a clean checkout of
-commit f448297 with an empty HOME, beside the flow run of run 15.
+rest. `.ci/run` (`make -j3 ci`) took 13.9 minutes from a clean checkout of
+commit fd7147c with an empty HOME, beside a sign-off run (16.1 minutes on
+f448297, beside the flow run of run 15).
