@@ -70,6 +70,14 @@ overwritten before its replay began is one beat with rx_first, rx_last and
 rx_error set. Bursts are delivered in the order in which their first sync
 peaks were found.
 
+The replay of a burst starts 268 samples ahead of its segment 1 peak, and the
+buffer addresses restart from 0 whenever the core starts running, so a burst
+found less than 268 samples into a run begins its replay in words written
+before the run, or after power-up in words never written, whose content is
+undefined. The lead-in chips of such a burst (rx_i, rx_q) carry those words
+and its later chips depend on them through the timing loop, while its beat
+count, flags and rx_doppler, and every later burst, do not.
+
 Registers
 ---------
 
