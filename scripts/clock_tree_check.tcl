@@ -77,10 +77,13 @@ set failed {}
 if {$skew > $skew_limit} { lappend failed "skew" }
 if {$latest > $insertion_limit} { lappend failed "insertion" }
 
-file mkdir build/checks
-set report [open build/checks/clock_tree_${mode}_$corner.txt w]
+set sources [lmap source [get_property [get_clocks clk_core] sources] { get_full_name $source }]
+
+set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : "build/checks"}]
+file mkdir $checks
+set report [open $checks/clock_tree_${mode}_$corner.txt w]
 foreach channel [list stdout $report] {
-    puts $channel "clk_core from [get_property [get_clocks clk_core] sources] in $mode at $corner, [llength $sinks] sinks"
+    puts $channel "clk_core from [join $sources {, }] in $mode at $corner, [llength $sinks] sinks"
     puts $channel [format "insertion  %.3f ns (limit %.1f) at %s" $latest $insertion_limit $latest_pin]
     puts $channel [format "earliest   %.3f ns at %s" $earliest $earliest_pin]
     puts $channel [format "skew       %.3f ns (limit %.1f)" $skew $skew_limit]

@@ -2,38 +2,53 @@
 # own checks on the routed netlist and database; every check runs, and any miss fails
 set -uo pipefail
 flow="${FLOW:-build/flow/brx}"
+checks="${CHECKS:-build/checks}"
+sim="${SIM:-build/sim}"
+eco="${ECO:-0}"
 openroad="openroad -no_init -exit -threads 4"
-mkdir -p build/checks
-summary=build/checks/final.txt
+mkdir -p "$checks"
+summary=$checks/final.txt
 : > "$summary"
 failed=0
 
+# Every case that a time-out ended is listed under its check.
 check() {
   local name="$1"
   shift
-  if "$@" > "build/checks/$name.log" 2>&1; then
+  if "$@" > "$checks/$name.log" 2>&1; then
     echo "PASS $name" | tee -a "$summary"
   else
-    echo "FAIL $name (build/checks/$name.log)" | tee -a "$summary"
+    echo "FAIL $name ($checks/$name.log)" | tee -a "$summary"
     failed=1
   fi
+  grep -E '^(case [^ ]+:|[A-Z]+ FAIL) time-out after' "$checks/$name.log" | sed 's/^/  /' | tee -a "$summary"
 }
 
+[[ "$eco" =~ ^[01]$ ]] || { echo "FAIL ECO is $eco, not 0 or 1" | tee -a "$summary"; exit 1; }
 for file in "$flow/final.v" "$flow/final.odb" "$flow/reports/scan_chains.txt"; do
   [ -s "$file" ] || { echo "FAIL missing $file" | tee -a "$summary"; exit 1; }
 done
 
-check scan_flush env NETLIST="$flow/final.v" CHAINS="$flow/reports/scan_chains.txt" scripts/scan_flush_check.sh
-check reset_x env NETLIST="$flow/final.v" scripts/reset_x_check.sh
+# The ECO netlist clears the detector history, so its latency checks run
+# with the flops starting unknown.
+flop_init=1
+[ "$eco" = 0 ] || flop_init=0
+
+check scan_flush env NETLIST="$flow/final.v" CHAINS="$flow/reports/scan_chains.txt" SIM="$sim" scripts/scan_flush_check.sh
+check reset_x env NETLIST="$flow/final.v" SIM="$sim" scripts/reset_x_check.sh
 for corner in ss tt ff; do
-  check "mode_switch_$corner" env NETLIST="$flow/final.v" SDF="$flow/final_$corner.sdf" scripts/mode_switch_check.sh
+  check "mode_switch_$corner" env NETLIST="$flow/final.v" SDF="$flow/final_$corner.sdf" SIM="$sim" \
+    scripts/mode_switch_check.sh
 done
-check doppler_latency env NETLIST="$flow/final.v" scripts/doppler_latency_check.sh
-check loop_latency env NETLIST="$flow/final.v" scripts/loop_latency_check.sh
+check doppler_latency env NETLIST="$flow/final.v" SIM="$sim" FLOP_INIT=$flop_init scripts/doppler_latency_check.sh
+check loop_latency env NETLIST="$flow/final.v" SIM="$sim" FLOP_INIT=$flop_init scripts/loop_latency_check.sh
+if [ "$eco" = 1 ]; then
+  check four_state env NETLIST="$flow/final.v" SIM="$sim" scripts/four_state_check.sh
+fi
 for mode in wideband narrowband; do
   for corner in ss tt ff; do
     check "clock_tree_${mode}_$corner" env FLOW="$flow" MODE=$mode CORNER=$corner ODB="$flow/final.odb" \
-      $openroad scripts/clock_tree_check.tcl
+      CHECKS="$checks" $openroad scripts/clock_tree_check.tcl
   done
 done
 check floorplan env ODB="$flow/final.odb" $openroad scripts/check_floorplan.tcl

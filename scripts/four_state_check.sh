@@ -89,8 +89,9 @@ iverilog -g2012 -o $out/sim -DFUNCTIONAL -DUNIT_DELAY=#0.1 -I tests/sim -I $out 
 # TIMEOUT_PERCENT scales the bound (100 by default)
 percent="${TIMEOUT_PERCENT:-100}"
 [[ "$percent" =~ ^[1-9][0-9]*$ ]] || { echo "error: TIMEOUT_PERCENT is $percent"; false; }
-# a passing run of the routed netlist took 75 s here on a loaded machine, a quarter of the bound
-bound=$(( (300 * percent + 99) / 100 ))
+# The bound is about twelve times the 75 s that a passing run of the routed netlist took here
+# on a loaded machine, as in the other netlist checks.
+bound=$(( (900 * percent + 99) / 100 ))
 start=$SECONDS
 status=0
 timeout -k 10 $bound vvp -n $out/sim +case=$case_dir +flops=$out/unknown_at_start.txt "$@" > $out/sim.log 2>&1 || status=$?

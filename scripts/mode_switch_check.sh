@@ -8,6 +8,30 @@ sdf="${SDF:-}"
 sim="${SIM:-build/sim}"
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
+# Each bound is about twelve times the longest run time measured on the
+# release 1.0 netlist (or the rtl), and at least 90 s, because one release
+# build on a slower machine took over four times as long as here on the
+# Doppler cases. TIMEOUT_PERCENT scales every bound (100 by default).
+percent="${TIMEOUT_PERCENT:-100}"
+[[ "$percent" =~ ^[1-9][0-9]*$ ]] || { echo "error: TIMEOUT_PERCENT is $percent"; false; }
+
+simulate() {
+  local bound=$(( ($1 * percent + 99) / 100 ))
+  shift
+  local start=$SECONDS
+  local status=0
+  # line buffered, so that a case ended by its time-out keeps the lines it printed
+  timeout -k 10 $bound stdbuf -oL vvp -n $out/sim "$@" > $out/sim.log 2>&1 || status=$?
+  cat $out/sim.log
+  if [ $status = 124 ] || [ $status = 137 ]; then
+    echo "time-out after $bound s" >> $out/sim.log
+    echo "case $(basename $out): time-out after $bound s"
+  else
+    echo "case $(basename $out): $((SECONDS - start)) s (bound $bound s)"
+  fi
+  return $status
+}
+
 # rtl
 if [ -z "$netlist" ]; then
   [ -z "$sdf" ] || { echo "error: SDF needs NETLIST"; false; }
@@ -17,7 +41,7 @@ if [ -z "$netlist" ]; then
   iverilog -g2012 -o $out/sim -DFUNCTIONAL -DUNIT_DELAY=#0 -I tests/sim \
     -s mode_switch_tb tests/sim/mode_switch_tb.v $out/brx_rtl.v tb/models/*.v \
     $cells/primitives.v $cells/sky130_fd_sc_hd.v 2> $out/iverilog.log || { cat $out/iverilog.log; false; }
-  timeout -k 10 600 vvp -n $out/sim "$@" | tee $out/sim.log
+  simulate 90 "$@"  # measured under 1 s
   grep -q '^MODESWITCH PASS' $out/sim.log || exit 1
   exit 0
 fi
@@ -186,7 +210,9 @@ iverilog -g2012 -o $out/sim "${defines[@]}" -I tests/sim -s mode_switch_tb tests
   2> $out/iverilog.log || { grep -v 'warning:' $out/iverilog.log; false; }
 plusargs=()
 [ -z "$sdf" ] || plusargs=("+sdf=$out/cone.sdf")
-timeout -k 10 600 vvp -n $out/sim "${plusargs[@]}" "$@" | tee $out/sim.log
+bound=180  # measured 12 s
+[ -z "$sdf" ] || bound=360  # measured 15 to 26 s at ss, tt and ff
+simulate $bound "${plusargs[@]}" "$@"
 if grep -q 'SDF ERROR' $out/sim.log; then
   echo "error: annotation incomplete"
   exit 1

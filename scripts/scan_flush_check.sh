@@ -42,5 +42,24 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 iverilog -g2012 -o $out/sim -DFUNCTIONAL -DUNIT_DELAY=#0.1 -I tests/sim \
   -s scan_flush_tb tests/sim/scan_flush_tb.v "$netlist" tb/models/*.v \
   $cells/primitives.v $cells/sky130_fd_sc_hd.v 2> $out/iverilog.log || { cat $out/iverilog.log; false; }
-timeout -k 10 900 vvp -n $out/sim "${plusargs[@]}" "$@" | tee $out/sim.log
+
+# The bound is about twelve times the longest run time measured on the
+# release 1.0 netlist (or the rtl), and at least 90 s, because one release
+# build on a slower machine took over four times as long as here on the
+# Doppler cases. TIMEOUT_PERCENT scales it (100 by default).
+percent="${TIMEOUT_PERCENT:-100}"
+[[ "$percent" =~ ^[1-9][0-9]*$ ]] || { echo "error: TIMEOUT_PERCENT is $percent"; false; }
+bound=$(( (540 * percent + 99) / 100 ))  # measured 25 to 43 s
+start=$SECONDS
+status=0
+# line buffered, so that a case ended by its time-out keeps the lines it printed
+timeout -k 10 $bound stdbuf -oL vvp -n $out/sim "${plusargs[@]}" "$@" > $out/sim.log 2>&1 || status=$?
+cat $out/sim.log
+if [ $status = 124 ] || [ $status = 137 ]; then
+  echo "time-out after $bound s" >> $out/sim.log
+  echo "case scan_flush: time-out after $bound s"
+  false
+fi
+echo "case scan_flush: $((SECONDS - start)) s (bound $bound s)"
+[ $status = 0 ] || { echo "error: vvp exit status $status"; false; }
 grep -q '^SCANFLUSH PASS' $out/sim.log || exit 1
