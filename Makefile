@@ -296,7 +296,7 @@ signoff-history-clear: eco-views eco-synth
 
 checks-history-clear: eco-views
 	mkdir -p $(SIGNOFF_OUT)
-	FLOW=$(ECO) ECO=1 CHECKS=build/checks/brx_history_clear SIM=build/sim/brx_history_clear \
+	FLOW=$(ECO) BASE=$(FLOW) ECO=1 CHECKS=build/checks/brx_history_clear SIM=build/sim/brx_history_clear \
 	    scripts/final_checks.sh; echo $$? > $(SIGNOFF_OUT)/$@.status
 
 # timing of the placed design in every mode
