@@ -10,11 +10,12 @@ mux drove the new tree's four root buffers, and pass on run 14 and on run 15,
 the release build from an empty folder, whose routed database is byte for
 byte run 14's.
 
-The timing loop's history registers have no reset. In a four-state netlist
-simulation they turn the replay unknown until filled, although the gate mux
-masks them, so the two netlist latency checks start the flops at 0. No
-report or failing test asks for a reset, so the RTL stays as frozen and the
-note stands.
+Release 1.0 keeps the timing loop's detector history (earlier_i and
+earlier_q) without a reset or clear. In a four-state simulation of its
+netlist the gates of the valid mask pass the unknown on, and the replay and
+the soft chips go unknown at the first burst (run 18). Release 1.1 clears the
+history on the loop's start as a functional ECO on the 1.0 database. The
+fourth review below covers that ECO.
 
 First review
 ------------
@@ -274,3 +275,85 @@ the full build of the final commit (runs/11-closure-build.rst).
        6.064 ns at the port at ss and tt; run 11 gave 5.862 ns at ss, when the mux
        drove 46 fF (R2).
 
+Fourth review
+-------------
+
+The cases below came from reading the plan's section on release 1.1 before
+the ECO was written; nothing had been run. E6 was answered by running the
+lock check. Figures marked run 20 come from the release 1.1 build
+(runs/20-release-1.1-build.rst), and run 19 is the ECO's first build on
+run 15's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The 1.0 final database is filled, so the clear gates find no free
+       site. Removing and refilling the whole block would change about
+       100,000 fill cells, which no bound taken from an 80-gate change
+       allows.
+     - major
+     - eco/place.tcl removes, for each new cell, only the fill cells of
+       the nearest run wide enough for it, in the same or a neighbouring
+       row within 20 um, and eco/fill.tcl fills only the gaps that remain.
+     - frozen check (placement, clock_tree, ports, pins, pin_order,
+       outline) passes with no exception, and the goals bound cells added
+       (82), removed (0) and nets rerouted (504). 128 fill cells removed
+       and 144 added (runs 19 and 20). The sign-off's frozen check compares
+       no fill cell, so the fill cells cannot be listed under except.
+   * - E2
+     - Running the 1.0 repair after the incremental route adds unrouted
+       buffers, leaves resized pins off their wires and lets the legalizer
+       move existing cells.
+     - major
+     - Every existing instance is locked and held from resizing, and every
+       existing net from repair. The gates and the start buffer are placed
+       and sized first, repair acts on the new nets alone (one buffer
+       added, the start buffer sized to buf_6), and routing, extraction and
+       timing follow with no repair.
+     - routing, antenna, lvs and frozen checks pass, 0 DRC markers; 421
+       nets rerouted (runs 19 and 20).
+   * - E3
+     - The two-state bench and its mutants cannot see the clear, because
+       earlier_valid already masks the history.
+     - major
+     - A fault of the ECO's configuration drops the clear from the patch
+       and resynthesizes, and the four-state check is its command.
+     - faults check: history_clear_dropped is caught with FOURSTATE FAIL
+       (runs 19 and 20).
+   * - E4
+     - Registers shown unknown in an output mark where the unknown spreads,
+       not where it starts.
+     - minor
+     - Only registers unknown at the first replay start with neither reset
+       nor clear, and read before they are written, are changed.
+     - four-state check's list on the 1.0 netlist: 2,101 flops unknown at
+       the first replay start; with the 80 history flops set to 0 there
+       the run passes, so they are the only source for that stimulus
+       (run 18).
+   * - E5
+     - After rst_n the write pointer starts at 0 and a replay starts its
+       lead-in before segment 1, so a first burst within the lead-in
+       replays never-written SRAM words.
+     - minor
+     - The interface specification (Soft chip port) states what those
+       chips carry. The four-state check feeds 268 zero samples before its
+       case.
+     - four-state check on the 1.0 and 1.1 netlists (runs 18 and 20). The
+       specification's peak detection, step 1, says that samples n < 268
+       of a run are not examined; the RTL and the model examine them.
+       This is listed as open in the README.
+   * - E6
+     - The lock rule read as requiring a locked limits file of the ECO
+       configuration's own name.
+     - answered
+     - None needed. The ECO's configuration includes the locked
+       brx.limits.toml and has a name and build folder of its own.
+     - lock check on signoff/brx_history_clear.toml passes (files: 0 of 1
+       locked files missing or changed) in CI and in run 20.
