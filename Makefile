@@ -246,9 +246,9 @@ $(ECO)/final_%.sdf: $(ECO)/final.odb flow/extract.tcl $(SDC)
 	FLOW=$(ECO) STAGE=final CORNER=$* $(OPENROAD) -log $(ECO)/logs/extract_$*.log flow/extract.tcl
 
 # The eco changes no scan connection, so its chains are those of the 1.0 layout.
-$(ECO)/reports/scan_chains.txt: $(FLOW)/reports/scan_chains.txt
+$(ECO)/reports/scan_chains.txt: $(FLOW)/final.odb
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(FLOW)/reports/scan_chains.txt $@
 
 $(ECO)/reports/final_%.rpt: $(ECO)/final.odb $(ECO)/final_ss.sdf $(ECO)/final_ff.sdf flow/report_timing.tcl $(SDC)
 	FLOW=$(ECO) MODE=$* STAGE=final $(OPENROAD) -log $(ECO)/logs/timing_final_$*.log flow/report_timing.tcl
