@@ -354,6 +354,6 @@ ci-checks:
 ci-early: ci-flow
 	signoff run signoff/brx.toml --early $(FLOW)/global_place.odb --out $(SIGNOFF_OUT)/ci-early
 
-# layout picture of the routed design, from its GDS
-picture: $(FLOW)/final.gds scripts/route_picture.py
-	GDS=$(FLOW)/final.gds PICTURE=doc/layout.png klayout -zz -r scripts/route_picture.py
+# layout picture of release 1.1, from its GDS
+picture: $(ECO)/final.gds scripts/route_picture.py
+	GDS=$(ECO)/final.gds PICTURE=doc/layout.png klayout -zz -r scripts/route_picture.py

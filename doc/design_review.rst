@@ -8,7 +8,9 @@ until that test or run has passed. Every cover has passed, in CI, in the
 sign-off or in the run record it names. R2 and C5 failed on run 11, where the
 mux drove the new tree's four root buffers, and pass on run 14 and on run 15,
 the release build from an empty folder, whose routed database is byte for
-byte run 14's.
+byte run 14's. The fourth review's covers passed in run 20, the release 1.1
+build, in which the ECO's sign-off ended open on one tool row (equiv) that
+none of these covers depends on.
 
 Release 1.0 keeps the timing loop's detector history (earlier_i and
 earlier_q) without a reset or clear. In a four-state simulation of its

@@ -8,13 +8,16 @@ connects to it at pins on the north, west and east edges, at the ends of its
 met5 supply straps, and through the clock that it forwards to the
 down-converter and the despreader.
 
-Figures come from run 15, the release build: ``make signoff`` from an empty
-build folder in a clean checkout of the release's design and flow (run record
-"Run 15: release build"). Its routed database is byte for byte that of run
-14, and its stages up to the filled database are byte for byte those of run
-11, so a figure that an earlier record gives for either of those databases
-holds for run 15 too. A figure that run 15 does not produce is named with the
-run that made it. The function of every
+Release 1.1 is release 1.0's layout with the timing loop's detector history
+cleared on the loop's start: 80 clear gates and two buffers were added as an
+ECO, and placement, clock tree, pins and outline are unchanged. Figures come
+from run 20, the release 1.1 build: ``make signoff`` from an empty build
+folder in a clean checkout, which builds the 1.0 database byte for byte as
+run 15 did and then the ECO (run record "Run 20: release 1.1 build"). Every
+timing figure of release 1.1 equals release 1.0's to the picosecond, so a
+figure that an earlier record gives for run 14 or 15 holds for release 1.1
+too, and a figure that run 20 does not produce is named with the run that
+made it. The function of every
 port and register is given in the interface specification, and the block's
 own design in the block specification.
 
@@ -163,16 +166,23 @@ registers beside it (the registers that a west or east input reaches, or
 that drive a west or east output). ``make views`` prints these figures from
 the corner's extraction in the wideband and narrowband sessions.
 
-.. table:: Latency from clk_core_out, wideband (run 15)
+.. table:: Latency from clk_core_out, wideband (run 20, release 1.1)
 
    ======  ==============================================  ============  ==================  ==================
    Corner  Reference register                              Latency (ns)  West registers      East registers
                                                                          (ns)                (ns)
    ======  ==============================================  ============  ==================  ==================
-   ss      u_peak.window_close[6]_reg                      1.594         1.463 to 1.616      1.559 to 1.756
-   tt      u_timing_loop.gen_part[1].rounded[9]_reg        0.943         0.878 to 0.962      0.933 to 1.055
-   ff      last_doppler[12]_reg                            0.655         0.617 to 0.669      0.651 to 0.740
+   ss      gen_lane[0].u_lane.taps[50]_reg                 1.594         1.463 to 1.616      1.558 to 1.756
+   tt      u_timing_loop.gen_part[1].tap2[13]_reg          0.943         0.878 to 0.962      0.933 to 1.055
+   ff      u_burst_buffer.bank_rdata[42]_reg               0.655         0.617 to 0.669      0.651 to 0.740
    ======  ==============================================  ============  ==================  ==================
+
+Release 1.0's views (run 15) name u_peak.window_close[6]_reg,
+u_timing_loop.gen_part[1].rounded[9]_reg and last_doppler[12]_reg as the
+reference registers, with the same latencies and an east range from
+1.559 ns at ss. The registers nearest the mean lie within a picosecond of
+one another, so the ECO's rerouted nets changed which one is nearest, and
+with it the reference pin that release 1.1's SDC views give.
 
 The ECO's clkbuf_16 between the mux and the root buffers, after the branch
 to clk_core_out, raised this latency by about 0.24 ns at ss over run 11
@@ -331,14 +341,29 @@ there is +0.073 ns at ff, from u_regs.timing_phase_register[7]_reg on the
 aclk tree to initial_phase[7]_reg on the clk_core tree. The eight chains
 were flushed on the final netlist of run 15 without a mismatch.
 
+Gate-level simulation
+---------------------
+
+Release 1.1's netlist can be simulated with every flop starting unknown, as
+the kit's cell models start them. After rst_n and a burst no soft chip,
+flag, error or Doppler word is unknown (run 20). Release 1.0's netlist needs
+its flops started at 0, because its detector history has no reset or clear
+and the gates of the valid mask carry the unknown into the replay.
+
+A burst found less than 268 samples into a run replays buffer words from
+before the run (interface specification, Soft chip port). After power-up
+those words were never written, so the SRAM models return unknown and the
+burst's lead-in chips are unknown in any simulation. A testbench should
+drive at least 268 samples before the first burst.
+
 Views
 -----
 
 ``make views`` writes the views from the final database after ``make
 route``, each timing view in an openroad session of its own with one corner
 loaded: the flat database, that corner's Liberty, its extraction and the
-mode's constraints. Paths are under the flow's build folder
-(build/flow/brx).
+mode's constraints. Release 1.1's views are under build/flow/brx_history_clear,
+and release 1.0's under build/flow/brx.
 
 .. table:: Views
 

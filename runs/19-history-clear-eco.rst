@@ -2,10 +2,10 @@ Run 19: the history clear as an ECO on run 15's database
 ========================================================
 
 The first build of the release 1.1 ECO ran the three stages of eco/ (place,
-route and fill), the GDS and the extraction at ss, tt and ff on a copy of run
-15's build folder (commit 374b23e with the start buffers named, the scripts
-of commit 2fdf029), then ``signoff run signoff/brx_history_clear.toml`` and
-scripts/final_checks.sh with ECO=1. The three stages took about 9 minutes:
+route and fill) of commit 374b23e, the GDS and the extraction at ss, tt and
+ff on a copy of run 15's build folder, then ``signoff run
+signoff/brx_history_clear.toml`` and scripts/final_checks.sh with ECO=1 (the
+own checks of commit 80ef0f4). The three stages took about 9 minutes:
 about 3 for the edits and the incremental global route, 3 for the detailed
 route on eight threads and one for the fill.
 

@@ -27,6 +27,10 @@ column names. Overflow and DRC wait for routing.
    14   root buffer and source buffers, ECO  sign-off    +0.163    0           +0.073   0         0      548,646
    15   release build from an empty folder   sign-off    +0.163    0           +0.073   0         0      548,646
    16   mode switch on the release netlist   netlist     -         -           -        -         -      -
+   17   1.0 on a slower machine, time-outs   sign-off    +0.163    0           +0.073   0         0      548,646
+   18   four-state check on release 1.0      netlist     -         -           -        -         -      -
+   19   history clear ECO on run 15          sign-off    +0.163    0           +0.073   0         0      549,286
+   20   release 1.1 build, empty folder      sign-off    +0.163    0           +0.073   0         0      549,286
    ===  ===================================  ==========  ========  ==========  =======  ========  =====  ================
 
 Narrowband and shift after run 04b: +4.06 ns and +4.41 ns, no TNS. From run
@@ -35,5 +39,7 @@ corner for hold, with extracted parasitics; run 06's DRC count comes from
 SRAMs that the stream had placed wrongly. runs/signoff.csv holds the
 figures written by ``signoff run --record``: run 08's, with power and the
 excepted endpoints renewed on run 14's database; run 15, whose routed
-database is byte for byte run 14's, passes the record check against them. Each run has a
-record of the same number in this folder.
+database is byte for byte run 14's, passes the record check against them. The
+rows of brx_history_clear, the release 1.1 ECO's configuration, were written
+by run 19 on the ECO's database. Each run has a record of the same number in
+this folder.

@@ -1,6 +1,6 @@
 # Kangri-BRX burst receiver front end
 
-**Release 1.0.** Kangri-BRX (`brx`) is one receive channel of a burst GMSK
+**Release 1.1.** Kangri-BRX (`brx`) is one receive channel of a burst GMSK
 spread-spectrum modem, implemented as one flat sky130hd block of
 2,465.19 x 1,766.565 um with six SRAMs. It takes 12-bit complex samples from
 the down-converter, finds the two sync segments of each burst with
@@ -11,70 +11,126 @@ soft chip per four sample clocks over valid/ready: 20.5 Mchip/s at 82 MHz
 (wideband) and 12.288 Mchip/s at 49.152 MHz (narrowband). The block forwards
 its core clock to both neighbours on clk_core_out.
 
-![routed layout of run 15: met1 to met5 over the die, six SRAMs](doc/layout.png)
+![routed layout of release 1.1 (run 20): met1 to met5 over the die, six SRAMs](doc/layout.png)
 
 The specification is doc/plan.rst, the ports and registers doc/interface.rst,
 the notes for the chip team doc/integration.rst, and the review findings with
 their tests doc/design_review.rst.
 
+## Release 1.1
+
+Release 1.1 clears the timing loop's detector history (earlier_i and
+earlier_q, 80 flops) on the loop's own start, the start that already clears
+its valid bits and sample history. Release 1.0 kept the history without a
+reset or clear. Two-state behaviour is the same, but in a four-state
+simulation of the 1.0 netlist, with flops starting unknown as the chip's
+gate-level simulation starts them, the unknown passes through the gates of
+the valid mask, and the replay state and the soft chips turn unknown at the
+first burst (run 18). That is release 1.0's miss, and release 1.1 closes it.
+
+The change is a functional ECO on the 1.0 final database. rtl/, constraints/,
+flow/ and signoff/brx.toml are those of release 1.0, and `make route` still
+builds the 1.0 database byte for byte. eco/history_clear.patch is the RTL
+change, which make applies to a copy under build/eco/rtl and resynthesizes.
+The three ECO stages (eco/place.tcl, eco/route.tcl, eco/fill.tcl) lock every
+existing instance, remove the fill cells of a small gap beside each history
+register, place an and2b_1 clear gate there in front of its D pin, buffer
+the start net (two buffers), repair the new nets alone, route the new and
+touched nets incrementally and fill the gaps again. Extraction, GDS, SDF and
+the views follow with no repair. The clock tree, scan chains, pins and
+outline are unchanged.
+
+Run 20 (runs/20-release-1.1-build.rst) is one `make -j4 signoff` in a clean
+clone of commit e1861c0 with an empty build folder: the 1.0 database and its
+sign-off and own checks, then the ECO, its sign-off and its own checks. It
+took 1 hour 48 minutes on 15 cores of this machine and exited 0. Commits
+after e1861c0 change only documents, run records and the picture target.
+The 1.0 database came out byte for byte run 15's, and the 1.1 database byte
+for byte run 19's.
+
+- signoff/brx.toml (release 1.0's database): **SIGNOFF PASS** (30 passed;
+  frozen, rebuilt, levels and faults not applicable), and its own checks
+  pass.
+- signoff/brx_history_clear.toml (release 1.1's database): **SIGNOFF OPEN**
+  (31 passed, equiv open, rebuilt and levels not applicable), so release
+  1.1 is not signed off. Every check passes but equiv, which
+  leaves 12 of 7,740 registers undecided (one interpolator product,
+  u_timing_loop.gen_part[1].scaled). The item is a `tool:` row in
+  signoff/pending: ABC maps the changed timing loop afresh, so the
+  resynthesized RTL holds that product in another form than the 1.0 layout,
+  and the check's fixed conflict limit does not settle the two. Two other
+  codings of the clear gave 13 and 1 undecided registers (run 19).
+  scripts/eco_netlist_check.py stands in. It finds every instance and
+  connection of the 1.0 netlist in the 1.1 netlist except the 80 history D
+  pins, and the product's cones cell for cell as in release 1.0, whose equiv
+  proved them. The rtl check, which compares the 1.1 netlist with the
+  patched RTL, passes.
+- The ECO's own checks pass, the four-state check among them, which fails on
+  the 1.0 netlist.
+- The frozen check keeps placement, clock tree, ports, pins, pin order and
+  outline. The ECO adds 82 cells (80 gates, 2 buffers), removes none and
+  reroutes 421 nets, within goals of 82, 0 and 504 taken from its own count.
+  It removes 128 fill cells and adds 144, which the frozen check does not
+  compare.
+
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its RTL, constraints,
-flow, scripts, benches, model and sign-off configuration are those of commit
-f448297; the commits after f448297 change only documents and run records.
+Release 1.0 is commit 155e7a1 (tag v1.0). Its RTL, constraints, flow,
+scripts, benches, model and sign-off configuration are those of commit
+f448297; the commits between them change only documents and run records.
 
 Run 15 (runs/15-release-build.rst) is `make signoff` in a clean clone of
-commit f448297 with an empty build folder: synthesis, floorplan, placement,
-the scripted clock tree, routing, the ECO on the extraction, GDS, SPEF and
-SDF at ss, tt and ff, the hand-off views, `signoff run signoff/brx.toml` and
-scripts/final_checks.sh, in one invocation of about 2 hours on 15 cores.
+commit f448297 with an empty build folder, in one invocation of 1 hour
+58 minutes on 15 cores of this machine. It ended in **SIGNOFF PASS** (30
+checks passed, 4 not applicable), with every own check passing, and
+`signoff run --release` on the same build passed as well. Its routed
+database, netlist and DEF are byte for byte those of run 14, and run 20
+rebuilt them byte for byte again.
 
-- The sign-off ends in **SIGNOFF PASS**: 30 checks pass and 4 are not applicable (frozen, rebuilt, levels, faults).
-- scripts/final_checks.sh passes every check at ss, tt and ff.
-- `signoff run signoff/brx.toml --release` on the same build ends in
-  **SIGNOFF PASS** as well (report.json: release true, no check left out).
-- `make signoff` on commit fd7147c (the documents at 1.0) in the same clone
-  redid no stage, since no stage input changed, and ended in SIGNOFF PASS
-  with every own check passing.
-- The routed database, netlist and DEF of run 15 are byte for byte those of
-  run 14, and its GDS, SPEF and SDF differ from run 14's only in their time
-  stamps. Every stage database up to the filled one is byte for byte run
-  11's: the flow repeats exactly at its pinned thread counts.
-- Run 16 (runs/16-mode-switch-release.rst) is the mode-switch record of the
-  top-level bench on run 15's routed netlist with SDF at ss, tt and ff.
+On a slower machine of the same kind, `make signoff` from a clean clone of
+commit 155e7a1 took 4 hours 17 minutes and gave SIGNOFF PASS with every
+figure of run 15, but the own checks failed: the three Doppler latency
+simulations were ended by their 600 s time-out, and the log did not say so
+(run 17). Each simulation bound in the own checks is now about twelve times
+the time measured here, a case ended by its time-out says so in its log and
+in the summary, and vvp runs line-buffered so that such a case keeps what it
+printed.
 
 ## Targets and results
 
-Figures come from run 15 unless the source says otherwise. Timing uses the
-sign-off's extraction, 5% derates and propagated clocks. The SRAMs have a
-typical view only, so paths through them are estimates.
+Figures come from run 20 on release 1.1's database unless the source says
+otherwise; the release 1.0 column gives run 15's. Timing uses the sign-off's
+extraction, 5% derates and propagated clocks. The SRAMs have a typical view
+only, so paths through them are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup, wideband (82 MHz) | met at ss | +0.163 ns at ss, +2.641 at tt, +3.089 at ff, TNS 0 | sign-off slack |
-| Setup, narrowband (49.152 MHz) | met | +3.964 ns at ss | sign-off slack |
-| Setup, scan shift (20 MHz) | met | +3.922 ns at ss | sign-off slack |
-| Hold, every mode | met | +0.073 ns (shift, ff), +0.094 ns (functional, ff) | sign-off slack |
-| Insertion delay through the mux | 3.5 ns | 3.191 ns at ss, 1.843 ns at tt, 1.240 ns at ff | clock_tree_check |
-| Skew over clk_core sinks, SRAMs included | 0.6 ns | 0.370 ns at ss, 0.233 ns at tt, 0.175 ns at ff | clock_tree_check |
-| Clock pin slew at tt | 150 ps | 135.6 ps at worst | sign-off clocks |
-| Slew and capacitance | Liberty and 1.0 ns | no pin over | sign-off electrical |
-| Shortest clk_core phase in a switch | 6.0 ns | 6.079 ns at ss, 6.084 ns at tt, 6.092 ns at ff (mux output); 6.064 ns at clk_core_out | mode_switch_check |
-| Switch time | 8 cycles of clk_nb | 5.39 cycles (check); 6.40 cycles for a request during a switch (run 16) | mode_switch_check |
-| Top-level bench across switches (run 16) | no soft chip lost or repeated | 4,166 soft chips at ss and tt, 4,165 at ff, none differing; bench passes at each | mode_switch_record |
-| Doppler word after the second peak | 64 cycles | 48 cycles (routed netlist) | doppler_latency_check |
-| Interpolator output to NCO step | 9 cycles | 9 cycles (routed netlist) | loop_latency_check |
-| Clock cycles per 1,000 soft chips | 4,020 | 3,999 | sign-off bench |
-| Static IR drop, each rail | 3% | 0.49% (8.78 mV) at 90.2 mW | sign-off ir |
-| DRC | clean | clean | sign-off drc |
-| LVS, routing, antennas | clean | clean | sign-off |
-| RTL against the netlist | every register paired | pass (634 of 23,805 points by random cycles) | sign-off rtl |
-| Scan chains | 8, flushed | 8, flushed | scan_flush_check |
-| Die area | 4,355,000 um2 | 4,354,918 um2 (frozen outline) | sign-off goals |
-| Utilization at the floorplan | 46% | 46.1%; 49.6% routed | floorplan check, sign-off |
-| Logic cells | about 38,000 | 67,435 synthesized, 75,264 placed | sign-off size |
-| Coverage, lines and branches | 90% | 98.79%, 98.52% | sign-off coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30 (+1 proved), 20 of 20 | sign-off mutants |
+| Target | Limit | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Setup, wideband (82 MHz) | met at ss | +0.163 ns at ss, +2.641 at tt, +3.089 at ff, TNS 0 | same | sign-off slack |
+| Setup, narrowband (49.152 MHz) | met | +3.964 ns at ss, +4.981 at tt, +5.261 at ff | same | sign-off slack |
+| Setup, scan shift (20 MHz) | met | +3.922 ns at ss, +7.918 at tt, +9.469 at ff | same | sign-off slack |
+| Hold, every mode | met | +0.073 ns (shift, ff), +0.094 ns (functional, ff) | same | sign-off slack |
+| Insertion delay through the mux | 3.5 ns | 3.191 ns at ss, 1.843 ns at tt, 1.240 ns at ff | same | clock_tree_check |
+| Skew over clk_core sinks, SRAMs included | 0.6 ns | 0.370 ns at ss, 0.233 ns at tt, 0.175 ns at ff | same | clock_tree_check |
+| Clock pin slew at tt | 150 ps | 135.6 ps at worst | same | sign-off clocks |
+| Slew and capacitance | Liberty and 1.0 ns | no pin over | same | sign-off electrical |
+| Shortest clk_core phase in a switch | 6.0 ns | 6.079 ns at ss (mux output), 6.064 ns at clk_core_out | same | mode_switch_check |
+| Switch time | 8 cycles of clk_nb | 5.39 cycles | same | mode_switch_check |
+| Doppler word after the second peak | 64 cycles | 48 cycles, flops starting unknown | 48, flops starting at 0 | doppler_latency_check |
+| Interpolator output to NCO step | 9 cycles | 9 cycles, flops starting unknown | 9, flops starting at 0 | loop_latency_check |
+| No unknown output after reset and a burst, flops starting unknown | none | 0 of 163,713 observations, 600 of 600 beats | fails: 169,038 unknown (run 18) | four_state_check |
+| Clock cycles per 1,000 soft chips | 4,020 | 3,999 | 3,999 | sign-off bench |
+| Static IR drop, each rail | 3% | 0.49% (8.79 mV) at 90.2 mW | same | sign-off ir |
+| DRC | clean | clean | clean | sign-off drc |
+| LVS, routing, antennas | clean | clean | clean | sign-off |
+| Netlist against the synthesized RTL | every register proved | 12 of 7,740 undecided (pending, tool) | pass | sign-off equiv |
+| Netlist against the RTL | every register paired | pass | pass | sign-off rtl |
+| Frozen layout | placement, tree, ports, pins, outline kept | kept | - | sign-off frozen |
+| Scan chains | 8, flushed | 8, flushed | same | scan_flush_check |
+| Die area | 4,355,000 um2 | 4,354,918 um2 (frozen outline) | same | sign-off goals |
+| Utilization at the floorplan | 46% | 46.1%; 49.6% routed | same | floorplan check, sign-off |
+| Logic cells | about 38,000 | 67,270 synthesized, 75,346 placed | 67,435 and 75,264 | sign-off size |
+| Coverage, lines and branches | 90% | 98.80%, 98.52% | 98.79%, 98.52% | sign-off coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30 (+1 proved), 20 of 20 | same | sign-off mutants |
 
 clk_core_out's latency to the register that the port budgets count from is
 1.594 ns at ss, 0.943 ns at tt and 0.655 ns at ff (doc/integration.rst gives
@@ -82,91 +138,98 @@ the table with the west and east port registers).
 
 ## Status
 
-RTL freeze was declared at commit 700c2bc. The one RTL change since, the
-clk_core_out port (commit 80f3e3f), has the second review's S5 as its
-reason. The outline is fixed in flow/floorplan.tcl at the frozen die of
-2,465.19 x 1,766.565 um and core of 2,444.90 x 1,743.52 um.
+RTL freeze was declared at commit 700c2bc. The clk_core_out port (commit
+80f3e3f, the second review's S5) is the one RTL change before release 1.0,
+and release 1.1's patch in eco/ the one after it. The outline is fixed in
+flow/floorplan.tcl at the frozen die of 2,465.19 x 1,766.565 um and core of
+2,444.90 x 1,743.52 um.
 
-Closed: every sign-off check (run 15); the clock tree (insertion 3.191 ns
-and skew 0.370 ns at ss, from 4.28 ns and 0.93 ns in run 08); the forwarded
-clock clk_core_out (second review S5, third review C1 to C5); the mode
-switch's 6.0 ns phase at ss, tt and ff; the slew and capacitance misses (the
-ECO repairs on the extraction); the npc.2 DRC marker (placement padding of
-and2_0); the rtl check (synthesis names each array element's bits as the
-RTL does); the frozen outline; the hand-off views; and one `make signoff`
-from an empty build folder.
+Closed: every sign-off check of release 1.0 (runs 15 and 20); the four-state
+netlist simulation with flops starting unknown (release 1.1, run 20); the
+latency checks without flop initialization on the 1.1 netlist; the own
+checks' time-outs (run 17); the clock tree, the forwarded clock clk_core_out
+and the mode switch at ss, tt and ff; the frozen outline; the hand-off views;
+and one `make signoff` from an empty build folder over both databases.
 
 Open:
 
+- Release 1.1 is not signed off: its equiv item is a `tool:` row in
+  signoff/pending (above), with scripts/eco_netlist_check.py standing in.
 - At 10 dB SNR 83% of quarter-chip starts settle within 1/16 chip by chip
   320 (99.8% at 15 dB); no loop gain setting modelled does better (run 09,
   signoff/pending). The sign-off has no check on this item, so it does not
   change the verdict.
+- The specification's peak detection (step 1) says that samples n < 268 of
+  a run are not examined. The RTL and the model examine them, so a burst
+  found there replays buffer words from before the run, which are undefined
+  after power-up (interface specification, Soft chip port). The four-state
+  check feeds 268 samples before its first burst; no check covers such a
+  burst.
 - One mutant survives: a timing-loop cost bit whose change cancels in the
   error term (equivalent, not proved by the tool in time).
-- 634 of the rtl check's 23,805 compare points rest on 20,000 random cycles
-  rather than a proof.
+- 634 of the rtl check's compare points on release 1.0 rest on 20,000 random
+  cycles rather than a proof.
 - The SRAMs have a typical timing view only: every path through them is an
   estimate at ss and ff, and their power is the 5 mW each that the
   sign-off's workload adds.
 - The statement of work counts seven SRAMs; with one lane the block has six
   (doc/plan.rst gives the cell counts).
-- In four-state netlist simulation the timing loop's unreset history
-  registers turn the replay unknown, although the gate mux masks them; the
-  two latency checks start the netlist's flops at 0. The registers keep no
-  reset, since no report or failing test asks for one.
+- The four-state check runs one case (gap_smallest). Its list of registers
+  unknown at the first replay start shows the detector history as the only
+  source for that stimulus, not for every input (run 18).
 
 ## Hand-off views
 
-`make views` builds them from the final database, each timing view in an
-openroad session of its own with one corner loaded. The timing models are
+Release 1.1's views are under `build/flow/brx_history_clear/`, release
+1.0's under `build/flow/brx/`. `make views` builds both, each timing view in
+an openroad session of its own with one corner loaded. The timing models are
 written without the SDC's input driving cells, which the SDC views carry.
-Paths are under `build/flow/brx/`; sizes are run 15's. None is committed.
+Sizes are run 20's. None is committed.
 
-| View | Target | Path | Size (bytes) |
-|---|---|---|---|
-| GDS with the SRAM layouts | `make route` | `final.gds` | 114,257,610 |
-| SPEF at ss (max RC) | `make route` | `final_ss.spef` | 77,001,758 |
-| SPEF at tt (nominal) | `make route` | `final_tt.spef` | 76,386,380 |
-| SPEF at ff (min RC) | `make route` | `final_ff.spef` | 75,793,751 |
-| SDF at ss, tt, ff | `make route` | `final_ss.sdf`, `final_tt.sdf`, `final_ff.sdf` | 34,182,015; 34,182,015; 34,182,043 |
-| LEF abstract (met5 straps as VDD/VSS pins) | `make views` | `views/brx.lef` | 38,168 |
-| Netlist | `make views` | `views/brx.v` | 24,234,871 |
-| Netlist with supply pins | `make views` | `views/brx_power.v` | 45,894,241 |
-| Liberty, wideband at ss, tt, ff | `make views` | `views/brx_wideband_ss.lib`, `_tt.lib`, `_ff.lib` | 173,096; 173,096; 173,099 |
-| Liberty, narrowband at ss, tt, ff | `make views` | `views/brx_narrowband_ss.lib`, `_tt.lib`, `_ff.lib` | 173,172; 173,172; 173,175 |
-| Liberty, shift at ss, ff | `make views` | `views/brx_shift_ss.lib`, `_ff.lib` | 176,807; 176,811 |
-| SDC as read, wideband at ss, tt, ff | `make views` | `views/brx_wideband_ss.sdc`, `_tt.sdc`, `_ff.sdc` | 76,695; 80,105; 76,185 |
-| SDC as read, narrowband at ss, tt, ff | `make views` | `views/brx_narrowband_ss.sdc`, `_tt.sdc`, `_ff.sdc` | 76,808; 80,218; 76,298 |
-| SDC as read, shift at ss, ff | `make views` | `views/brx_shift_ss.sdc`, `_ff.sdc` | 22,526; 22,718 |
+| View | Path | Size (bytes) |
+|---|---|---|
+| GDS with the SRAM layouts | `final.gds` | 114,330,984 |
+| SPEF at ss (max RC), tt (nominal), ff (min RC) | `final_ss.spef`, `final_tt.spef`, `final_ff.spef` | 77,082,050; 76,467,561; 75,876,453 |
+| SDF at ss, tt, ff | `final_ss.sdf`, `final_tt.sdf`, `final_ff.sdf` | 34,222,227; 34,222,227; 34,222,255 |
+| LEF abstract (met5 straps as VDD/VSS pins) | `views/brx.lef` | 38,168 |
+| Netlist | `views/brx.v` | 24,254,609 |
+| Netlist with supply pins | `views/brx_power.v` | 45,919,959 |
+| Liberty, wideband at ss, tt, ff | `views/brx_wideband_ss.lib`, `_tt.lib`, `_ff.lib` | 173,096; 173,096; 173,099 |
+| Liberty, narrowband at ss, tt, ff | `views/brx_narrowband_ss.lib`, `_tt.lib`, `_ff.lib` | 173,172; 173,172; 173,175 |
+| Liberty, shift at ss, ff | `views/brx_shift_ss.lib`, `_ff.lib` | 176,807; 176,811 |
+| SDC as read, wideband at ss, tt, ff | `views/brx_wideband_ss.sdc`, `_tt.sdc`, `_ff.sdc` | 77,675; 79,713; 78,733 |
+| SDC as read, narrowband at ss, tt, ff | `views/brx_narrowband_ss.sdc`, `_tt.sdc`, `_ff.sdc` | 77,788; 79,826; 78,846 |
+| SDC as read, shift at ss, ff | `views/brx_shift_ss.sdc`, `_ff.sdc` | 22,974; 23,070 |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off. It also uses Yosys (with read_slang
 built in), OpenROAD (with OpenRCX for extraction), KLayout (the GDS stream
-and the picture), Verilator, Icarus Verilog, Python 3 with NumPy, and the
-sky130A PDK in `$PDK_ROOT` (sky130_fd_sc_hd, sky130_sram_macros and the
-OpenRCX rules of libs.tech/openlane). No package is installed from a
+and the picture), Verilator, Icarus Verilog, GNU patch, Python 3 with NumPy,
+and the sky130A PDK in `$PDK_ROOT` (sky130_fd_sc_hd, sky130_sram_macros and
+the OpenRCX rules of libs.tech/openlane). No package is installed from a
 registry.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`, the own checks on RTL, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
-| `make route` | synthesis to the routed, filled and repaired database, its GDS, and SPEF and SDF at ss, tt and ff |
-| `make views` | the hand-off views as well: timing models at each corner, the constraints as read and the abstract |
-| `make signoff` | `signoff run signoff/brx.toml` on the routed design, then every own check on the routed netlist and database (scripts/final_checks.sh); outside CI |
-| `make picture` | the layout picture of the routed design |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff` for brx, and lock, design and bench for the ECO's configuration on the patched RTL; the own checks on RTL; the flow through global placement with its constraint and floorplan checks; and `signoff run --early` on the placed database |
+| `make route` | synthesis to release 1.0's routed, filled and repaired database, its GDS, and SPEF and SDF at ss, tt and ff |
+| `make eco-route` | release 1.1: the patched RTL's synthesis and the three ECO stages on the 1.0 database, its GDS, SPEF and SDF, and timing reports |
+| `make views` | the hand-off views of both releases |
+| `make -j4 signoff` | both sign-off configurations and both sets of own checks (scripts/final_checks.sh, with ECO=1 for release 1.1); fails if any fails; outside CI |
+| `make picture` | the layout picture of release 1.1 |
+| `scripts/four_state_check.sh` | the four-state simulation of a netlist (`NETLIST=...`) with flops starting unknown |
 | `scripts/mode_switch_record.sh` | the top-level bench's mode_switch case on the routed netlist with one corner's SDF (`CORNER=ss`, `tt` or `ff`); about 25 minutes a corner |
 | `python3 model/make_cases.py` | writes the bench cases in tests/cases/ from the reference model |
 | `python3 model/checks.py` | the model's checks of the review findings R1, R4, R6 and R12 |
 
 Build products go to `build/`, which may be a link to a cache folder. A
-stage is redone when the content of one of its inputs changes. `make signoff`
-took 1 hour 58 minutes from an empty folder on 15 cores (run 15): 83 minutes to the
-routed and repaired database with its views, the sign-off and own checks the
-rest. `.ci/run` (`make -j3 ci`) took 13.9 minutes from a clean checkout of
-commit fd7147c with an empty HOME, beside a sign-off run (16.1 minutes on
-f448297, beside the flow run of run 15).
+stage is redone when the content of one of its inputs changes. Times are
+those of this machine (15 cores): `make -j4 signoff` took 1 hour 48 minutes
+from an empty folder (run 20), and `.ci/run` took 10.5 minutes from a clean
+checkout of commit 72178c1 with an empty HOME, beside run 20. A slower
+machine of the same kind took 4 hours 17 minutes for release 1.0's
+`make signoff` (run 17).
