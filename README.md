@@ -217,7 +217,8 @@ registry.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff` for brx, and lock, design and bench for the ECO's configuration on the patched RTL; the own checks on RTL; the flow through global placement with its constraint and floorplan checks; and `signoff run --early` on the placed database |
 | `make route` | synthesis to release 1.0's routed, filled and repaired database, its GDS, and SPEF and SDF at ss, tt and ff |
-| `make eco-route` | release 1.1: the patched RTL's synthesis and the three ECO stages on the 1.0 database, its GDS, SPEF and SDF, and timing reports |
+| `make eco-route` | release 1.1: the three ECO stages on the 1.0 database, its GDS, SPEF and SDF, and timing reports |
+| `make eco-rtl`, `make eco-synth` | the patched RTL copy under build/eco/rtl, and its synthesis (the equiv reference) |
 | `make views` | the hand-off views of both releases |
 | `make -j4 signoff` | both sign-off configurations and both sets of own checks (scripts/final_checks.sh, with ECO=1 for release 1.1); fails if any fails; outside CI |
 | `make picture` | the layout picture of release 1.1 |
@@ -229,7 +230,8 @@ registry.
 Build products go to `build/`, which may be a link to a cache folder. A
 stage is redone when the content of one of its inputs changes. Times are
 those of this machine (15 cores): `make -j4 signoff` took 1 hour 48 minutes
-from an empty folder (run 20), and `.ci/run` took 10.5 minutes from a clean
-checkout of commit 72178c1 with an empty HOME, beside run 20. A slower
+from an empty folder (run 20), and `.ci/run` took 15.9 minutes from a clean
+checkout of commit caed41d with an empty HOME (10.5 minutes on commit
+72178c1, beside run 20). A slower
 machine of the same kind took 4 hours 17 minutes for release 1.0's
 `make signoff` (run 17).
