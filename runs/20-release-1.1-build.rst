@@ -111,6 +111,5 @@ figures: 90.19 mW, IR drop 8.79 mV (0.49%), 75,346 placed cells, cell area
 Not covered
 -----------
 
-The mode-switch record of the top-level bench (run 16) was not repeated on
-the release 1.1 netlist; the clock mux and its tree are unchanged, and the
-mode-switch check passed at ss, tt and ff.
+The mode-switch record of the top-level bench is not part of ``make
+signoff``. It ran afterwards on this build's release 1.1 netlist (run 21).

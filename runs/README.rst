@@ -31,6 +31,7 @@ column names. Overflow and DRC wait for routing.
    18   four-state check on release 1.0      netlist     -         -           -        -         -      -
    19   history clear ECO on run 15          sign-off    +0.163    0           +0.073   0         0      549,286
    20   release 1.1 build, empty folder      sign-off    +0.163    0           +0.073   0         0      549,286
+   21   mode switch on the 1.1 netlist       netlist     -         -           -        -         -      -
    ===  ===================================  ==========  ========  ==========  =======  ========  =====  ================
 
 Narrowband and shift after run 04b: +4.06 ns and +4.41 ns, no TNS. From run

@@ -115,6 +115,7 @@ only, so paths through them are estimates.
 | Slew and capacitance | Liberty and 1.0 ns | no pin over | same | sign-off electrical |
 | Shortest clk_core phase in a switch | 6.0 ns | 6.079 ns at ss (mux output), 6.064 ns at clk_core_out | same | mode_switch_check |
 | Switch time | 8 cycles of clk_nb | 5.39 cycles | same | mode_switch_check |
+| Top-level bench across switches | no soft chip lost or repeated | 4,166 soft chips at ss and tt, 4,165 at ff, none differing (run 21) | same (run 16) | mode_switch_record |
 | Doppler word after the second peak | 64 cycles | 48 cycles, flops starting unknown | 48, flops starting at 0 | doppler_latency_check |
 | Interpolator output to NCO step | 9 cycles | 9 cycles, flops starting unknown | 9, flops starting at 0 | loop_latency_check |
 | No unknown output after reset and a burst, flops starting unknown | none | 0 of 163,713 observations, 600 of 600 beats | fails: 169,038 unknown (run 18) | four_state_check |
