@@ -137,28 +137,43 @@ while {[set violations [check_antennas -report_file $reports/antenna_history_cle
     detailed_placement
     check_placement -verbose
     dict for {name placement} $status { [$block findInst $name] setPlacementStatus $placement }
-    # The nets that gained a diode are routed again, and so is every net of the cones' region
-    # (the copied cells' box and 20 um around it), as in the cone stage. Routing the diodes'
-    # 23 nets alone, the router stood at 132 violations after 8 passes, and with the nets of
-    # every cell within 5 um of a diode (454) at 81 after 24 (run 23).
+    # The nets that gained a diode are routed again. In the first round so is every net of the
+    # cones' region (the copied cells' box and 20 um around it), as in the cone stage: routing
+    # the diodes' 23 nets alone, the router stood at 132 violations after 8 passes, and with the
+    # nets of every cell within 5 um of a diode (454) at 81 after 24 (run 23). A later round
+    # adds a diode or two, and routing the whole region again for them gave the router new
+    # long nets: in run 23's trial F the second round's region route (2,023 nets) ended clean
+    # after 18 passes, and one of its nets then broke the rule (met3 side area 403, limit 400).
+    # Later rounds therefore route again only the diodes' nets and the nets of every cell
+    # within 5 um of a new diode.
     set diode_nets {}
+    set boxes {}
+    set near [ord::microns_to_dbu 5]
     foreach name $new {
-        foreach iterm [[$block findInst $name] getITerms] {
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL"} { lappend diode_nets [[$iterm getNet] getName] }
         }
-    }
-    set reach [ord::microns_to_dbu 20]
-    set x0 ""
-    foreach inst [$block getInsts] {
-        if {![string match cone* [$inst getName]]} continue
         set box [$inst getBBox]
-        if {$x0 eq ""} { lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1 }
-        lassign [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]] x0 y0 x1 y1
+        lappend boxes [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] \
+            [expr {[$box xMax] + $near}] [expr {[$box yMax] + $near}]]
     }
-    if {$x0 eq ""} { error "no copied cone cell in the database" }
-    set region [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
-    puts "antenna round $round: [remove_wires_in [list $region] $diode_nets] nets to route again, region [lmap v $region {ord::dbu_to_microns $v}] um"
+    if {$round == 1} {
+        set reach [ord::microns_to_dbu 20]
+        set x0 ""
+        foreach inst [$block getInsts] {
+            if {![string match cone* [$inst getName]]} continue
+            set box [$inst getBBox]
+            if {$x0 eq ""} { lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1 }
+            lassign [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]] x0 y0 x1 y1
+        }
+        if {$x0 eq ""} { error "no copied cone cell in the database" }
+        set region [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+        puts "antenna round $round: [remove_wires_in [list $region] $diode_nets] nets to route again, region [lmap v $region {ord::dbu_to_microns $v}] um"
+    } else {
+        puts "antenna round $round: [remove_wires_in $boxes $diode_nets] nets to route again, within 5 um of [llength $new] diodes"
+    }
     detailed_route -output_drc $reports/history_clear_antenna_drc_$round.rpt -droute_end_iter $passes -verbose 1
     set markers [route_markers $reports/history_clear_antenna_drc_$round.rpt]
 
