@@ -113,14 +113,16 @@ except = [
 ]
 
 # the whole eco's count against the 1.0 database
-# Added: 80 clear gates and two start buffers (eco/place.tcl), 792 cells of the copied cones
-# and 25 repair buffers (eco/cone.tcl, run 23). Removed: the old cones' 729 gates. Rerouted: at
-# most the nets whose wires the stages take up, 504 by eco/place.tcl and 1,041 in the cones'
-# region and 1,394 of new, changed and neighbouring cells by eco/cone.tcl. The antenna stage's
-# diodes and rerouted nets are not counted yet, since its route has not closed (run 23).
+# Each bound is the sum of what the stages print (run 24). Added: 80 clear gates and two
+# start buffers (eco/place.tcl), 792 cells of the copied cones and 42 repair buffers
+# (eco/cone.tcl), and 29 + 2 diodes in two rounds (eco/antenna.tcl): 947. Removed: the old
+# cones' 729 gates. Rerouted: at most the nets whose wires the stages take up, 504 by
+# eco/place.tcl, 1,149 in the cones' region and 1,498 of new, changed and neighbouring cells
+# by eco/cone.tcl, and 2,023 and 18 by the antenna stage's two rounds: 5,192, counting a net
+# again for each stage that takes it up.
 [[goal]]
 figure = "cells_added"
-max = 899
+max = 947
 
 [[goal]]
 figure = "cells_removed"
@@ -128,7 +130,7 @@ max = 729
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2939
+max = 5192
 
 # the two-state bench cannot see the clear, because earlier_valid masks the history
 [[fault]]
