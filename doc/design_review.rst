@@ -369,7 +369,8 @@ sign-off's notes on ECOs and run records 19 and 20 before the cone copy was
 written; nothing had been run. Run 22 is the development build of the cone
 copy on run 20's databases (runs/22-cone-copy-eco.rst), and run 23 the
 trials that followed and the release build (runs/23-release-1.2-build.rst),
-which had not reached the ECO's sign-off when these covers were written.
+and run 24 the 1.2 candidate's sign-off in the development build and the
+trials of the cone stage that followed it (runs/24-cone-timing.rst).
 
 .. list-table::
    :header-rows: 1
@@ -389,13 +390,11 @@ which had not reached the ECO's sign-off when these covers were written.
      - scripts/eco_netlist_check.py leaves the own checks in the change
        that takes the ``tool:`` row out of signoff/pending, once the ECO's
        equiv run decides every register.
-     - done for the row and the check: equiv decided every register of the
-       cone stage's netlist (6 of 6 items, run 23, on trial A's cone
-       database, whose cones differ from the final form only in placement
-       and repair buffers), and commit 765af08 took
-       the row out of signoff/pending and the check out of
-       scripts/final_checks.sh together. Open: equiv on the finished 1.2
-       database, which run 23 did not reach.
+     - done: equiv decided every register of the cone stage's netlist (6
+       of 6 items, run 23, trial A), and commit 765af08 took the row out of
+       signoff/pending and the check out of scripts/final_checks.sh
+       together. On the finished 1.2 candidate (run 24, development build)
+       equiv passed again, 6 of 6 items.
    * - F2
      - The new cones' nets never had the diodes that the flow adds at
        global route, and the ECO's route stage stopped on the first antenna
@@ -405,17 +404,18 @@ which had not reached the ECO's sign-off when these covers were written.
        three rounds of check, diodes, legalization with every other cell
        locked, and a route of the touched nets. Nothing is buffered or resized after routing, and the
        diodes count among the cells added.
-     - open: eco/antenna.tcl runs the rounds as a stage of its own, with
-       the fill beside the reported nets' gates removed and a free site on
-       either side of each diode, and stops on any route violation that
-       remains. On the route of run 23's release build 17 nets broke the
-       rule and 31 diodes went in, and the router left 16, then 30 and then
-       over 100 violations around them, in the densest column of the copied
-       cells. With the cells set inside their squares (commit 37512ee,
-       trial F) the first round's route ended clean after 10 passes and two
-       nets were left for the second round, which had not ended. No 1.2
-       database has been finished, so the antenna, routing and frozen
-       checks have not run on it.
+     - done for the antenna stage: eco/antenna.tcl runs the rounds as a
+       stage of its own, with the fill beside the reported nets' gates
+       removed and a free site on either side of each diode, and stops on
+       any route violation that remains; from commit 1d8105a a later round
+       routes again only the new diodes' nets and their neighbours'. On the
+       in-square form (trial G, run 24) the first round (17 nets, 29
+       diodes, the region's 2,023 nets) ended clean after 10 passes and the
+       second (2 nets, 2 diodes, 18 nets) after 6, and the check then found
+       no net over the rule. The 1.2 candidate's antenna, routing, frozen,
+       drc and lvs checks passed (run 24). Open: the candidate misses setup
+       in the copied cones (run 24), and a cone stage that meets it will
+       need the antenna stage run again.
    * - F3
      - The frozen check compares the final layout with the 1.0 database, so
        goals set from the cone step's own count fail by the clear gates and
@@ -423,11 +423,12 @@ which had not reached the ECO's sign-off when these covers were written.
      - minor
      - The goals on cells added, cells removed and nets rerouted are set
        from the whole ECO's count against the 1.0 database.
-     - open: the goals (899 added, 729 removed, 2,939 rerouted) come from
-       run 23's counts up to the route stage (82 clear gates and buffers,
-       792 cone cells and 25 repair buffers; 504, 1,041 and 1,394 nets)
-       and leave out the antenna stage, which has not ended; the goals
-       check has not run on release 1.2.
+     - done for the in-square form: the goals (947 added, 729 removed,
+       5,192 rerouted, commit 87b9c4d) are the sums of what every stage
+       prints, the diodes and the antenna stage's nets included, and the
+       candidate's goals check passed with 916 added, 729 removed and 2,739
+       rerouted (run 24); the check counts none of the 31 diodes. A cone
+       stage of another form needs its counts taken again.
    * - F4
      - Deriving the registers to copy from an equiv run inside the build
        needs a sign-off run ahead of the ECO.
@@ -436,5 +437,5 @@ which had not reached the ECO's sign-off when these covers were written.
        them undecided (run 20), and the ECO's own equiv run shows whether
        the list is complete.
      - done: the ECO's own equiv run on the cone stage's netlist (trial A)
-       decided every register (run 23), so the list is complete; it is to
-       be run again on the finished database.
+       decided every register (run 23), so the list is complete, and so did
+       the run on the finished 1.2 candidate (run 24).

@@ -119,7 +119,8 @@ except = [
 # cones' 729 gates. Rerouted: at most the nets whose wires the stages take up, 504 by
 # eco/place.tcl, 1,149 in the cones' region and 1,498 of new, changed and neighbouring cells
 # by eco/cone.tcl, and 2,023 and 18 by the antenna stage's two rounds: 5,192, counting a net
-# again for each stage that takes it up.
+# again for each stage that takes it up. On run 24's candidate the check gave 916 added (it
+# counts none of the diodes), 729 removed and 2,739 rerouted.
 [[goal]]
 figure = "cells_added"
 max = 947

@@ -37,40 +37,48 @@ The ECO now runs in five stages, each saving its database:
   the net of its buffer tree nearest the old cones, removes the 729 dead
   gates, places the 792 new cells near the mean place of their connections,
   each in a 10 um square at most 40% full and inside it by the area already
-  taken there, takes up the wires of that
-  region, repairs only the new nets (25 buffers) and routes them
-  incrementally.
+  taken there, takes up the wires of that region, repairs only the new nets
+  (42 buffers) and routes them incrementally.
 - eco/route.tcl: the detailed route, capped at 24 passes, then up to three
   rounds on what it leaves; it stops on remaining violations.
 - eco/antenna.tcl: up to three rounds of antenna repair. Each removes the
   fill beside the gates of the nets that break the rule, adds diodes with
   every other cell locked and a free site on either side of each diode,
-  routes the diodes' nets and the cones' region again and repairs what the
-  router leaves; it stops on any violation that remains.
+  routes the diodes' nets again (in the first round with the cones' whole
+  region, later with the nets of the cells within 5 um of a new diode) and
+  repairs what the router leaves; it stops on any violation that remains.
 - eco/fill.tcl: fills the gaps again.
 
-The equiv check decides every register of the cone stage's netlist (6 of 6
-items, run 23), so the `tool:` row has left signoff/pending and
-scripts/eco_netlist_check.py the own checks.
+Release 1.2 is not signed off. Run 24 (runs/24-cone-timing.rst) built the
+whole 1.2 candidate in the development build folder: the antenna stage
+closed in two rounds (31 diodes), and the candidate's sign-off failed on
+two checks only:
 
-Release 1.2 is not signed off, and no 1.2 database is finished. Run 23
-(runs/23-release-1.2-build.rst) rebuilt the 1.0 database on this machine
-(release 1.0 again SIGNOFF PASS with every own check passing, in a clean
-clone with an empty build folder) and brought the cone copy through a clean
-detailed route (0 violations after 15 passes). The antenna stage stops: 17
-nets break the rule after the route, 8 of them the D nets of the scaled
-registers, and the router did not close the routes around the 31 diodes in
-any of the rounds tried. The markers lie in the densest column of the copied
-cells (doc/cone_region.png): the spreading assigned each cell to a 10 um
-square at most 40% full but clamped it to the square's edge, so after
-legalization 96 of the 172 squares with copied cells were over 40% full, up
-to 94%. eco/cone.tcl now sets each cell inside its square by the area
-already taken there. With that (trial F, commit 37512ee) the route stage
-ended clean after 9 passes instead of 15, and the antenna stage's first
-round closed its route after 10 passes; two nets still broke the rule, and
-its second round was running when this was written. The release build of
-run 23 did not use this form.
-`make eco-route` therefore stops in eco/antenna.tcl. Release 1.1 is tag v1.1.
+    SIGNOFF FAIL brx_history_clear (not signed off): 29 passed; failed: slack, electrical; not applicable: rebuilt, levels, record
+
+- slack: the copied cones miss setup by 3.679 ns at ss in the wideband
+  mode (u_timing_loop.gen_part[1].u0[6]_reg to scaled[5]_reg; all 12
+  scaled registers miss, 32.04 ns in all). Every other mode and corner
+  equals release 1.1's.
+- electrical: 131 pins of the copied cones are over the 1 ns slew limit at
+  ss, and one output over its capacitance limit.
+
+Everything else passed on the candidate, among them equiv (every register
+decided on the finished database), frozen (the 729 removed cells under
+except), goals (916 added, 729 removed, 2,739 nets rerouted), faults,
+antenna, routing, DRC and LVS. The cause is the cone stage's timing
+estimate: it repairs the new cells on placement estimates (+0.26 ns), but
+the cones' 30 levels of gates run between squares tens of um apart, and
+the global router takes their nets round the crowded region (one net of
+95 um between its pins was routed over 342 um). Repairing again on the
+global routes with the extraction's wire figures brought the estimate to
+about 0 ns, but the sizing grew the copied cells' area by a third, and the
+detailed router then stalled in the cones' densest squares; lowering the
+global routing reserve shortened the routes, and stalled the router too.
+The trials and their figures are in run 24. eco/cone.tcl stays at the form
+that routes clean (run 23's trial F), so `make eco-route` builds the
+candidate, and `make signoff` fails on its slack and electrical checks.
+Release 1.1 is tag v1.1.
 
 ![the cones' region after the route stage (run 23): copied cells red, existing cells grey, the 16 markers of an antenna round black](doc/cone_region.png)
 
@@ -222,11 +230,11 @@ Open:
   320 (99.8% at 15 dB); no loop gain setting modelled does better (run 09,
   signoff/pending). The sign-off has no check on this item, so it does not
   change the verdict.
-- Release 1.2 (above): the ECO's antenna stage stops on route violations
-  around its diodes, so no 1.2 database is finished, and neither its
-  sign-off nor its own checks nor a `make signoff` from an empty folder over
-  it has run. The goals in signoff/brx_history_clear.toml leave out the
-  antenna stage's diodes and nets.
+- Release 1.2 (above): the candidate of run 24 misses setup by 3.679 ns at
+  ss in the copied cones and has 131 pins over the slew limit there, so
+  its sign-off fails on slack and electrical; no form of the cone stage
+  tried in run 24 both met timing on its estimates and routed. No release
+  build of 1.2 and no `make signoff` from an empty folder over it has run.
 - One mutant survives: a timing-loop cost bit whose change cancels in the
   error term (equivalent, not proved by the tool in time).
 - 634 of the rtl check's compare points on release 1.0 rest on 20,000 random
@@ -280,7 +288,7 @@ registry.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff` for brx, and lock, design and bench for the ECO's configuration on the patched RTL; the own checks on RTL; the flow through global placement with its constraint and floorplan checks; and `signoff run --early` on the placed database |
 | `make route` | synthesis to release 1.0's routed, filled and repaired database, its GDS, and SPEF and SDF at ss, tt and ff |
-| `make eco-route` | the ECO stages on the 1.0 database (clear gates, cone copy, route, fill), its GDS, SPEF and SDF, and timing reports; the release 1.2 candidate |
+| `make eco-route` | the ECO stages on the 1.0 database (clear gates, cone copy, route, antenna repair, fill), its GDS, SPEF and SDF, and timing reports; the release 1.2 candidate |
 | `make eco-rtl`, `make eco-synth` | the patched RTL copy under build/eco/rtl, and its synthesis (the equiv reference) |
 | `make views` | the hand-off views of both releases |
 | `make -j4 signoff` | both sign-off configurations and both sets of own checks (scripts/final_checks.sh, with ECO=1 for the history-clear ECO); fails if any fails; outside CI |
