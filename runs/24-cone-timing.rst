@@ -171,7 +171,23 @@ Violations are the router's count after each pass.
    A2     5,578, 4,222, 3,641                                                         stopped after 3 passes
    =====  ==========================================================================  ===============================
 
-The markers that trial I2's first 24 passes left (43: 38 shorts and 5
+Trials R2 and I5 were then routed once more with the route stage's first
+detailed route alone (24 passes, runs/24-trials/route_any.tcl, which writes
+the database whatever the router leaves), and their route databases
+extracted by the flow and read by scripts/cone_paths.tcl
+(runs/24-trials/route_timing.sh), to measure the sized forms' timing:
+
+.. table:: Sized trials after 24 passes (flow extraction, ns)
+
+   =====  ==========  =========================  =========================  ==============
+   Trial  Markers     Cones' setup at ss         Estimate on global routes  Hold at ff
+   =====  ==========  =========================  =========================  ==============
+   R2     34          -0.18 (scaled[10], [11])   -0.01                      +0.37
+   I5     41          0.00 (scaled[10])          +0.20                      +0.36
+   =====  ==========  =========================  =========================  ==============
+
+R2's 34 markers (28 shorts, 6 spacing errors) lie in the squares from
+(1,510, 970) to (1,530, 1,000) um. The markers that trial I2's first 24 passes left (43: 38 shorts and 5
 spacing errors, on met1 and met2, between nets of the copied cells) lie in
 the squares from (1,510, 980) to (1,530, 1,000) um, the densest column of
 the cones, where run 23's markers lay too.
@@ -209,16 +225,20 @@ and keep the copied cells' area and density near what the router closed in
 trial F (4,633 um2 of copied cells, squares with copied cells 44% full on
 average). Two figures bound the next step:
 
-- On trial F's form the estimate on global routes with the fitted figures
-  read 1.43 ns worse than the extraction (-5.11 against -3.68 ns); 0.68 ns
-  of that lies in the capture clock's arrival (required time 13.70 against
-  14.38 ns); the fit was made over the cones' signal nets only.
-  Trials A1 (-1.83 ns) and R2 (-0.01 ns) may therefore stand about 1.4 ns
-  better once routed; none of the sized trials routed, so this is not
-  measured.
-- Every form that grew the copied cells' area by more than a tenth, or
-  lowered the global routing reserve, started the detailed route with more
-  violations than trial F (2,164) and stalled in the cones' densest column.
+- The sized forms meet setup, or nearly, once routed: I5 at 0.00 ns and
+  R2 at -0.18 ns after 24 passes, against +0.20 and -0.01 ns on global
+  routes with the fitted figures, so the estimate read about 0.2 ns
+  better than the extraction. On trial F's unsized form it read 1.43 ns
+  worse (-5.11 against -3.68 ns, after the antenna stage had routed the
+  region again), 0.68 ns of it in the capture clock's arrival (required
+  time 13.70 against 14.38 ns). A setup margin of 0.5 ns in place of 0.3
+  on global routes would cover the 0.2 ns.
+- What stops the sized forms is the route: every form that grew the copied
+  cells' area by more than a tenth, or lowered the global routing reserve,
+  started the detailed route with more violations than trial F (2,164)
+  and stalled at 34 to 43 markers in the cones' densest column, from
+  (1,510, 970) to (1,530, 1,000) um. The next step is relief of that
+  column, for I5's form.
 
 Not tried to the end: a timing-driven global placement of the copied cells
 alone that leaves the existing nets alone (trial J2 stopped in the placer's

@@ -72,8 +72,9 @@ the cones' 30 levels of gates run between squares tens of um apart, and
 the global router takes their nets round the crowded region (one net of
 95 um between its pins was routed over 342 um). Repairing again on the
 global routes with the extraction's wire figures brought the estimate to
-about 0 ns, but the sizing grew the copied cells' area by a third, and the
-detailed router then stalled in the cones' densest squares; lowering the
+about 0 ns, and routed that form's cones met setup at 0.00 ns (trial I5);
+but the sizing grew the copied cells' area by a third, and the detailed
+router then stalled in the cones' densest squares (41 markers left); lowering the
 global routing reserve shortened the routes, and stalled the router too.
 The trials and their figures are in run 24. eco/cone.tcl stays at the form
 that routes clean (run 23's trial F), so `make eco-route` builds the
