@@ -11,11 +11,14 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # clock mux
-# The gate enables of the glitch-free mux hold the selected source, which keeps the other
-# source out of clk_core, so clk_core has a single master in each mode.
+# The gated output of the source that does not drive clk_core carries no clock, so clk_core
+# has a single master in each mode. Both gate enables stay free: the clock-gating checks of
+# both gates, from their falling-edge enable flops, are timed in both functional modes.
 set wideband [expr {$core_source eq "clk_wb"}]
-set_case_analysis $wideband [get_pins u_clock_mux.u_gate_wb.u_cell/GATE]
-set_case_analysis [expr {!$wideband}] [get_pins u_clock_mux.u_gate_nb.u_cell/GATE]
+set other_source [expr {$wideband ? "clk_nb" : "clk_wb"}]
+set other_gate [expr {$wideband ? "u_gate_nb" : "u_gate_wb"}]
+set_sense -type clock -stop_propagation -clocks [get_clocks $other_source] \
+    [get_pins u_clock_mux.$other_gate.u_cell/GCLK]
 
 # clk_core is the mux output, in phase with its source after two inverting stages.
 create_generated_clock -name clk_core -source [get_ports $core_source] -master_clock $core_source \
@@ -113,6 +116,5 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_nb] -to [get_cloc
 set_false_path -hold -from [get_clocks clk_nb] -to [get_clocks clk_wb]
 
 # The source that does not drive clk_core reaches it only through the synchronized mux status.
-set other_source [expr {$wideband ? "clk_nb" : "clk_wb"}]
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks $other_source] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks $other_source] -to [get_clocks clk_core]

@@ -347,7 +347,6 @@ module brx #(
   logic        beat_error;
   logic [31:0] beat_doppler;
   logic [4:0]  queue_free;
-  logic [1:0]  queue_bursts;
 
   brx_sequencer #(
     .LANES (LANES)
@@ -389,7 +388,6 @@ module brx #(
     .beat_error        (beat_error),
     .beat_doppler      (beat_doppler),
     .queue_free        (queue_free),
-    .queue_bursts      (queue_bursts),
     .event_burst_done  (event_burst_done),
     .event_overflow    (event_overflow),
     .event_abort       (event_abort),
@@ -452,7 +450,6 @@ module brx #(
     .beat_error   (beat_error),
     .beat_doppler (beat_doppler),
     .queue_free   (queue_free),
-    .queue_bursts (queue_bursts),
     .rx_i         (rx_i),
     .rx_q         (rx_q),
     .rx_valid     (rx_valid),

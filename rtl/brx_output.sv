@@ -11,7 +11,6 @@ module brx_output (
   input  logic        beat_error,
   input  logic [31:0] beat_doppler,
   output logic [4:0]  queue_free,
-  output logic [1:0]  queue_bursts,
 
   output logic [9:0]  rx_i,
   output logic [9:0]  rx_q,
@@ -24,9 +23,8 @@ module brx_output (
   output logic [31:0] rx_doppler
 );
 
-  // entries hold a burst parity bit instead of the doppler word, which is
-  // kept once for each of the two newest bursts: the sequencer starts a
-  // burst only while at most one other is queued
+  // each entry holds its burst's doppler word, so that every burst the queue
+  // and the port register can hold (up to 17 one-beat bursts) leaves with its own
   localparam int DEPTH = 16;
 
   typedef struct packed {
@@ -36,15 +34,13 @@ module brx_output (
     logic       last;
     logic       sync;
     logic       error;
-    logic       parity;
+    logic [31:0] doppler;
   } beat_t;
 
   beat_t       entries [DEPTH];
   logic [3:0]  write_index;
   logic [3:0]  read_index;
   logic [4:0]  count;
-  logic        write_parity;
-  logic [31:0] burst_doppler [2];
 
   beat_t incoming;
   beat_t head;
@@ -53,7 +49,7 @@ module brx_output (
   logic  store;
   logic  take;
 
-  assign incoming = {beat_i, beat_q, beat_first, beat_last, beat_sync, beat_error, write_parity};
+  assign incoming = {beat_i, beat_q, beat_first, beat_last, beat_sync, beat_error, beat_doppler};
   assign head = entries[read_index];
   assign load = !rx_valid || rx_ready;
   assign take = load && count != 5'd0;
@@ -72,7 +68,6 @@ module brx_output (
       read_index <= '0;
       count <= '0;
       queue_free <= 5'(DEPTH);
-      write_parity <= 1'b0;
     end else begin
       if (store)
         write_index <= write_index + 4'd1;
@@ -85,25 +80,7 @@ module brx_output (
         count <= count - 5'd1;
         queue_free <= queue_free + 5'd1;
       end
-      if (beat_push && beat_last)
-        write_parity <= !write_parity;
     end
-  end
-
-  // doppler word per burst
-  always_ff @(posedge clk) begin
-    if (beat_push && beat_first)
-      burst_doppler[write_parity] <= beat_doppler;
-  end
-
-  // bursts with a beat in the queue or at the port
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      queue_bursts <= '0;
-    else if (beat_push && beat_first && !(rx_valid && rx_ready && rx_last))
-      queue_bursts <= queue_bursts + 2'd1;
-    else if (!(beat_push && beat_first) && rx_valid && rx_ready && rx_last)
-      queue_bursts <= queue_bursts - 2'd1;
   end
 
   // port register
@@ -134,11 +111,11 @@ module brx_output (
     if (take) begin
       rx_i <= head.i;
       rx_q <= head.q;
-      rx_doppler <= burst_doppler[head.parity];
+      rx_doppler <= head.doppler;
     end else if (bypass) begin
       rx_i <= beat_i;
       rx_q <= beat_q;
-      rx_doppler <= beat_first ? beat_doppler : burst_doppler[write_parity];
+      rx_doppler <= beat_doppler;
     end
   end
 

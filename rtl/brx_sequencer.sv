@@ -53,7 +53,6 @@ module brx_sequencer #(
   output logic             beat_error,
   output logic [31:0]      beat_doppler,
   input  logic [4:0]       queue_free,
-  input  logic [1:0]       queue_bursts,
 
   // events for the registers
   output logic             event_burst_done,
@@ -216,7 +215,7 @@ module brx_sequencer #(
   logic [4:0]    in_flight;
 
   assign room = queue_free > 5'(beat_push);
-  assign ready = replay_state == IDLE && running && !stop && !beat_push && queued[0] && queue_bursts <= 2'd1;
+  assign ready = replay_state == IDLE && running && !stop && !beat_push && queued[0];
   assign expire = ready && expired_now[0] && room;
   assign launch = ready && !expired_now[0];
   assign pop = expire || launch;
