@@ -67,25 +67,9 @@ module brx_clock_mux (
     .q(wb_clear_sync_n)
   );
 
-  // The clk_nb side takes no reset from rst_n: during a reset the wideband
-  // claim stops a running clk_nb at its own falling edge. A reset that has
-  // been seen for NB_CLEAR_CYCLES clk_wb cycles then clears the clk_nb side,
-  // which changes nothing once that claim has taken effect (about 78 ns at
-  // most) and starts clk_core where clk_nb is stopped with its enable set,
-  // as at power-up.
-  localparam int NB_CLEAR_CYCLES = 8;
-
-  logic [NB_CLEAR_CYCLES-1:0] wb_reset_age;
-  logic nb_reset_hold_n;
-
-  always_ff @(posedge clk_wb) begin
-    wb_reset_age <= {wb_reset_age[NB_CLEAR_CYCLES-2:0], !wb_clear_sync_n};
-    nb_reset_hold_n <= !(&wb_reset_age);
-  end
-
   brx_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_nb_reset (
     .clk(clk_nb),
-    .rst_n(nb_reset_hold_n),
+    .rst_n(rst_n),
     .d(1'b1),
     .q(nb_reset_sync_n)
   );
@@ -112,10 +96,10 @@ module brx_clock_mux (
     .q(nb_enable_wb)
   );
 
-  // A reset raises the claim, which stops clk_nb at its falling edge as a
-  // switch does, and clk_wb starts once the narrowband enable is seen low.
-  // clk_core thus runs on clk_wb during reset, as the synchronous clears and
-  // the SRAM pins need.
+  // A reset stops clk_nb at its next falling edge and claims clk_wb two edges
+  // later, when the synchronized narrowband enable can no longer hold a value
+  // from before the reset. clk_core thus runs on clk_wb during reset, as the
+  // synchronous clears and the SRAM pins need.
   assign wb_wanted = !select_wb || !wb_clear_n;
 
   always_ff @(negedge clk_wb) begin
@@ -139,12 +123,10 @@ module brx_clock_mux (
     .q(wb_claim_nb)
   );
 
-  always_ff @(negedge clk_nb or negedge nb_rst_n) begin
-    if (!nb_rst_n) begin
-      nb_enable <= 1'b0;
-    end else begin
-      nb_enable <= !wb_claim_nb;
-    end
+  // The enable takes the reset at a falling edge like any other change, so that
+  // the gate's latch never sees it move near a rising edge of clk_nb.
+  always_ff @(negedge clk_nb) begin
+    nb_enable <= nb_rst_n && !wb_claim_nb;
   end
 
   // source gates

@@ -2,12 +2,7 @@
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "rst_n enters only the reset synchronizers of clk_wb, clk_core and aclk. The test-mode bypass that passes it on directly is held off in both functional modes."
-
-[[crossing]]
-scheme = "reset"
-from = ["u_clock_mux.nb_reset_hold_n_reg"]
-reason = "A clk_wb flop that falls once rst_n has been seen in clk_wb for eight cycles, when the wideband claim has already stopped a running clk_nb. It clears the clk_nb side of the clock mux asynchronously, and its release reaches that side through the two-flop reset synchronizer u_nb_reset in clk_nb."
+reason = "rst_n enters only the reset synchronizers of clk_wb, clk_nb, clk_core and aclk. The test-mode bypass that passes it on directly is held off in both functional modes."
 
 [[crossing]]
 scheme = "reset"
