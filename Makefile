@@ -172,124 +172,17 @@ $(FLOW)/views/brx_%.lib $(FLOW)/views/brx_%.sdc: $(FLOW)/final.odb $(foreach cor
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
 	    $(OPENROAD) -log $(FLOW)/logs/views_$*.log flow/views.tcl
 
-# make views builds those of the history-clear eco as well
 .PHONY: views-brx
 views-brx: route $(FLOW)/views/brx.lef $(foreach view,wideband_ss wideband_tt wideband_ff narrowband_ss narrowband_tt \
 		narrowband_ff shift_ss shift_ff,$(FLOW)/views/brx_$(view).lib $(FLOW)/views/brx_$(view).sdc)
 
-views: views-brx eco-views
-
-# the history clear: patched rtl and its synthesis
-ECO_RTL := build/eco/rtl
-ECO := build/flow/brx_history_clear
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL))
-ECO_SRAM_VIEWS := $(foreach sram,$(SRAMS),$(ECO)/kit/$(sram).lib $(ECO)/kit/$(sram).lef)
-
-.PHONY: eco-rtl eco-synth
-eco-rtl: $(ECO_RTL_FILES)
-eco-synth: $(ECO)/synth.v
-
-$(ECO_RTL).inputs: $(wildcard rtl/*.sv) eco/history_clear.patch FORCE
-	$(hash)
-
-# The patch is applied without fuzz and never in reverse, so that a patch that no longer
-# fits the rtl fails instead of landing on other lines.
-$(ECO_RTL_FILES) &: $(ECO_RTL).inputs
-	rm -rf $(ECO_RTL)
-	mkdir -p $(ECO_RTL)
-	cp rtl/*.sv $(ECO_RTL)
-	patch -p1 -d $(dir $(ECO_RTL)) --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-	    < eco/history_clear.patch || { rm -rf $(ECO_RTL); exit 1; }
-
-$(ECO)/kit/%.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
-	@mkdir -p $(@D)
-	sed -e '/max_transition *: *0.04 *;/d' $< > $@
-
-$(ECO)/kit/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
-	@mkdir -p $(@D)
-	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
-
-$(ECO)/synth.inputs: flow/synth.tcl $(ECO_RTL_FILES) $(ECO_SRAM_VIEWS) $(CELLS) FORCE
-	$(hash)
-
-$(ECO)/synth.v: $(ECO)/synth.inputs
-	@mkdir -p $(ECO)/logs
-	FLOW=$(ECO) RTL="$(ECO_RTL_FILES)" yosys -q -l $(ECO)/logs/synth.log -c flow/synth.tcl
-
-# the history clear as an eco on the 1.0 final database
-# Each stage saves its database. The first lists the 1.0 database among its inputs, so that a
-# new 1.0 layout redoes the eco.
-$(ECO)/place.inputs: $(SETTINGS) eco/place.tcl flow/reroute_nets.tcl constraints/brx_wideband.sdc \
-		$(FLOW)/final.odb $(ECO_SRAM_VIEWS) FORCE
-	$(hash)
-
-$(ECO)/place.odb: $(ECO)/place.inputs
-	@mkdir -p $(ECO)/logs
-	FLOW=$(ECO) BASE=$(FLOW) $(OPENROAD) -log $(ECO)/logs/place.log eco/place.tcl
-
-# release 1.2: the fan-in cones of the registers in eco/cone_registers.txt copied from the
-# resynthesized patched rtl
-$(ECO)/cone.inputs: $(SETTINGS) eco/cone.tcl eco/cone_registers.txt flow/reroute_nets.tcl \
-		constraints/brx_wideband.sdc $(ECO)/place.odb $(ECO)/synth.v FORCE
-	$(hash)
-
-$(ECO)/cone.odb: $(ECO)/cone.inputs
-	FLOW=$(ECO) $(OPENROAD) -log $(ECO)/logs/cone.log eco/cone.tcl
-
-$(ECO)/route.inputs: $(SETTINGS) eco/route.tcl eco/route_markers.tcl flow/reroute_nets.tcl $(ECO)/cone.odb FORCE
-	$(hash)
-
-$(ECO)/route.odb: $(ECO)/route.inputs
-	FLOW=$(ECO) $(OPENROAD) -log $(ECO)/logs/route.log eco/route.tcl
-
-# release 1.2: up to three rounds of antenna repair with only the diodes free
-$(ECO)/antenna.inputs: $(SETTINGS) eco/antenna.tcl eco/route_markers.tcl $(ECO)/route.odb FORCE
-	$(hash)
-
-$(ECO)/antenna.odb: $(ECO)/antenna.inputs
-	FLOW=$(ECO) $(OPENROAD) -log $(ECO)/logs/antenna.log eco/antenna.tcl
-
-$(ECO)/final.inputs: $(SETTINGS) eco/fill.tcl flow/rename_nets.tcl $(ECO)/antenna.odb FORCE
-	$(hash)
-
-$(ECO)/final.odb: $(ECO)/final.inputs
-	FLOW=$(ECO) $(OPENROAD) -log $(ECO)/logs/fill.log eco/fill.tcl
-
-$(ECO)/final.gds: $(ECO)/final.odb flow/gds.py
-	FLOW=$(ECO) klayout -zz -r flow/gds.py > $(ECO)/logs/gds.log 2>&1 || { tail $(ECO)/logs/gds.log; exit 1; }
-
-$(ECO)/final_%.sdf: $(ECO)/final.odb flow/extract.tcl $(SDC)
-	FLOW=$(ECO) STAGE=final CORNER=$* $(OPENROAD) -log $(ECO)/logs/extract_$*.log flow/extract.tcl
-
-# The eco changes no scan connection, so its chains are those of the 1.0 layout.
-$(ECO)/reports/scan_chains.txt: $(FLOW)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW)/reports/scan_chains.txt $@
-
-$(ECO)/reports/final_%.rpt: $(ECO)/final.odb $(ECO)/final_ss.sdf $(ECO)/final_ff.sdf flow/report_timing.tcl $(SDC)
-	FLOW=$(ECO) MODE=$* STAGE=final $(OPENROAD) -log $(ECO)/logs/timing_final_$*.log flow/report_timing.tcl
-
-.PHONY: eco-route eco-views
-eco-route: $(ECO)/final.gds $(foreach corner,$(CORNERS),$(ECO)/final_$(corner).sdf) $(ECO)/reports/scan_chains.txt \
-	$(foreach mode,$(MODES),$(ECO)/reports/final_$(mode).rpt)
-
-$(ECO)/views/brx.lef $(ECO)/views/brx.v $(ECO)/views/brx_power.v &: $(ECO)/final.odb flow/views.tcl
-	FLOW=$(ECO) $(OPENROAD) -log $(ECO)/logs/views.log flow/views.tcl
-
-$(ECO)/views/brx_%.lib $(ECO)/views/brx_%.sdc: $(ECO)/final.odb $(foreach corner,$(CORNERS),$(ECO)/final_$(corner).sdf) \
-		flow/views.tcl $(SDC)
-	FLOW=$(ECO) MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
-	    $(OPENROAD) -log $(ECO)/logs/views_$*.log flow/views.tcl
-
-eco-views: eco-route $(ECO)/views/brx.lef $(foreach view,wideband_ss wideband_tt wideband_ff narrowband_ss narrowband_tt \
-		narrowband_ff shift_ss shift_ff,$(ECO)/views/brx_$(view).lib $(ECO)/views/brx_$(view).sdc)
+views: views-brx
 
 # sign-off of the routed design and the own checks on it; outside CI
 # The own checks run whatever the sign-off's verdict, and the target fails if either fails.
-# Both databases are judged, each by its own configuration and checks. Each part records its
-# exit status, so that under make -j every part runs to its end before the target fails.
-.PHONY: signoff signoff-brx checks-brx signoff-history-clear checks-history-clear
-signoff: signoff-brx checks-brx signoff-history-clear checks-history-clear
+# Each part records its exit status, so that under make -j both run to their end.
+.PHONY: signoff signoff-brx checks-brx
+signoff: signoff-brx checks-brx
 	@status=0; \
 	for part in $^; do \
 	    echo "$$part: exit $$(cat $(SIGNOFF_OUT)/$$part.status)"; \
@@ -304,16 +197,6 @@ signoff-brx: views-brx
 checks-brx: views-brx
 	mkdir -p $(SIGNOFF_OUT)
 	FLOW=$(FLOW) scripts/final_checks.sh; echo $$? > $(SIGNOFF_OUT)/$@.status
-
-signoff-history-clear: eco-views eco-synth
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/brx_history_clear.toml -j 6 --out $(SIGNOFF_OUT)/brx_history_clear; \
-	    echo $$? > $(SIGNOFF_OUT)/$@.status
-
-checks-history-clear: eco-views
-	mkdir -p $(SIGNOFF_OUT)
-	FLOW=$(ECO) ECO=1 CHECKS=build/checks/brx_history_clear SIM=build/sim/brx_history_clear \
-	    scripts/final_checks.sh; echo $$? > $(SIGNOFF_OUT)/$@.status
 
 # timing of the placed design in every mode
 timing: $(foreach mode,$(MODES),$(FLOW)/reports/place_$(mode).rpt)
@@ -336,6 +219,10 @@ ci-flow: $(FLOW)/global_place.odb
 	cat $(foreach mode,$(MODES),$(FLOW)/reports/unconstrained_$(mode).txt) | sort | uniq -c | \
 	    awk 'NF == 2 && $$1 == $(words $(MODES)) { print "untimed in every mode:", $$2; found = 1 } END { exit found }'
 	ODB=$(FLOW)/global_place.odb $(OPENROAD) -log $(FLOW)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	for mode in wideband narrowband; do \
+	    MODE=$$mode ODB=$(FLOW)/global_place.odb $(OPENROAD) -log $(FLOW)/logs/gate_check_$$mode.log \
+	        scripts/gate_check.tcl || exit 1; \
+	done
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -347,17 +234,12 @@ ci: ci-function ci-checks ci-flow ci-early
 
 # The mutant runner has once failed to start a bench script that it had just written
 # (prlimit: Text file busy). Only that start failure is run again; any other failure stands.
-ci-function: eco-rtl
+ci-function:
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/brx.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function \
 	    | tee $(SIGNOFF_OUT)/ci-function.log; status=$${PIPESTATUS[0]}; \
 	if [ $$status -ne 0 ] && grep -q 'Text file busy' $(SIGNOFF_OUT)/ci-function.log; then \
 	    signoff run signoff/brx.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function; \
-	else exit $$status; fi
-	signoff run signoff/brx_history_clear.toml --only lock,design,bench --out $(SIGNOFF_OUT)/brx_history_clear-ci \
-	    | tee $(SIGNOFF_OUT)/brx_history_clear-ci.log; status=$${PIPESTATUS[0]}; \
-	if [ $$status -ne 0 ] && grep -q 'Text file busy' $(SIGNOFF_OUT)/brx_history_clear-ci.log; then \
-	    signoff run signoff/brx_history_clear.toml --only lock,design,bench --out $(SIGNOFF_OUT)/brx_history_clear-ci; \
 	else exit $$status; fi
 
 ci-checks:
@@ -370,6 +252,6 @@ ci-checks:
 ci-early: ci-flow
 	signoff run signoff/brx.toml --early $(FLOW)/global_place.odb --out $(SIGNOFF_OUT)/ci-early
 
-# layout picture of release 1.1, from its GDS
-picture: $(ECO)/final.gds scripts/route_picture.py
-	GDS=$(ECO)/final.gds PICTURE=doc/layout.png klayout -zz -r scripts/route_picture.py
+# layout picture, from the GDS
+picture: $(FLOW)/final.gds scripts/route_picture.py
+	GDS=$(FLOW)/final.gds PICTURE=doc/layout.png klayout -zz -r scripts/route_picture.py

@@ -4,7 +4,6 @@ set -uo pipefail
 flow="${FLOW:-build/flow/brx}"
 checks="${CHECKS:-build/checks}"
 sim="${SIM:-build/sim}"
-eco="${ECO:-0}"
 openroad="openroad -no_init -exit -threads 4"
 mkdir -p "$checks"
 summary=$checks/final.txt
@@ -24,15 +23,9 @@ check() {
   grep -E '^(case [^ ]+:|[A-Z]+ FAIL) time-out after' "$checks/$name.log" | sed 's/^/  /' | tee -a "$summary"
 }
 
-[[ "$eco" =~ ^[01]$ ]] || { echo "FAIL ECO is $eco, not 0 or 1" | tee -a "$summary"; exit 1; }
 for file in "$flow/final.v" "$flow/final.odb" "$flow/reports/scan_chains.txt"; do
   [ -s "$file" ] || { echo "FAIL missing $file" | tee -a "$summary"; exit 1; }
 done
-
-# The ECO netlist clears the detector history, so its latency checks run
-# with the flops starting unknown.
-flop_init=1
-[ "$eco" = 0 ] || flop_init=0
 
 check scan_flush env NETLIST="$flow/final.v" CHAINS="$flow/reports/scan_chains.txt" SIM="$sim" scripts/scan_flush_check.sh
 check reset_x env NETLIST="$flow/final.v" SIM="$sim" scripts/reset_x_check.sh
@@ -40,16 +33,17 @@ for corner in ss tt ff; do
   check "mode_switch_$corner" env NETLIST="$flow/final.v" SDF="$flow/final_$corner.sdf" SIM="$sim" \
     scripts/mode_switch_check.sh
 done
-check doppler_latency env NETLIST="$flow/final.v" SIM="$sim" FLOP_INIT=$flop_init scripts/doppler_latency_check.sh
-check loop_latency env NETLIST="$flow/final.v" SIM="$sim" FLOP_INIT=$flop_init scripts/loop_latency_check.sh
-if [ "$eco" = 1 ]; then
-  check four_state env NETLIST="$flow/final.v" SIM="$sim" scripts/four_state_check.sh
-fi
+check doppler_latency env NETLIST="$flow/final.v" SIM="$sim" FLOP_INIT=0 scripts/doppler_latency_check.sh
+check loop_latency env NETLIST="$flow/final.v" SIM="$sim" FLOP_INIT=0 scripts/loop_latency_check.sh
+check four_state env NETLIST="$flow/final.v" SIM="$sim" scripts/four_state_check.sh
 for mode in wideband narrowband; do
   for corner in ss tt ff; do
     check "clock_tree_${mode}_$corner" env FLOW="$flow" MODE=$mode CORNER=$corner ODB="$flow/final.odb" \
       CHECKS="$checks" $openroad scripts/clock_tree_check.tcl
   done
+done
+for mode in wideband narrowband; do
+  check "gate_$mode" env FLOW="$flow" MODE=$mode ODB="$flow/final.odb" $openroad scripts/gate_check.tcl
 done
 check floorplan env ODB="$flow/final.odb" $openroad scripts/check_floorplan.tcl
 
