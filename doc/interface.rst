@@ -107,7 +107,8 @@ register. Fields not listed read as zero and ignore writes.
    0x030    IRQ_ENABLE          RW      0              [3:0] as IRQ_STATUS
    0x034    BURST_COUNT         RO      0              bursts completed without error
    0x038    FALSE_ALARM_COUNT   RO      0              rejected peak pairs
-   0x03C    OVERFLOW_COUNT      RO      0              bursts lost or ended by overflow
+   0x03C    OVERFLOW_COUNT      RO      0              bursts dropped with the queue full, expired,
+                                                       or ended by overflow
    0x040    ABORT_COUNT         RO      0              bursts ended by a mode change or disable
    0x044    LAST_DOPPLER        RO      0              F of the last burst completed without
                                                        error
@@ -178,8 +179,11 @@ Where requests meet, the outcome is fixed as follows:
                                                        cycle
    Replay read reaching the newest sample (a gap in    the replay holds, so the output pauses
    ddc_valid)
-   Replay falling 2,040 samples behind the writes      the burst ends with an error beat and an
-                                                       overflow is counted
+   Replay falling 2,040 samples behind the writes      the burst ends with an error beat, an
+                                                       overflow is counted, and the core restarts
+                                                       as after a disable: queued bursts and a held
+                                                       peak are dropped without a count, and
+                                                       samples are dropped until RUNNING rises
    A queued burst's samples overwritten before its     one beat with rx_first, rx_last and rx_error,
    replay                                              and an overflow is counted
    A third accepted burst while two are queued         the new burst is dropped and counted as an

@@ -82,11 +82,11 @@ bits wide, wrapping. The burst buffer write address of sample n is n mod 2048.
 Samples that arrive while the core is not running are dropped. STATUS.RUNNING
 tells the host when samples are taken.
 
-A change of the clock select, a clear of CTRL.ENABLE or a burst buffer error
-never leaves a half-processed state behind: the core stops running, ends the
-burst being replayed (see Burst sequencing), drops the queued descriptors and
-the held peaks, and starts running again from a cleared window when the
-conditions above hold again.
+A change of the clock select, a clear of CTRL.ENABLE or a replay that falls
+2,040 samples behind never leaves a half-processed state behind: the core
+stops running, ends the burst being replayed (see Burst sequencing), drops the
+queued descriptors and the held peaks, and starts running again from a cleared
+window when the conditions above hold again.
 
 Algorithms
 ----------
