@@ -169,8 +169,12 @@ Where requests meet, the outcome is fixed as follows:
    ==================================================  =============================================
    Case                                                Outcome
    ==================================================  =============================================
-   AXI read and write valid in the same cycle          the write is performed first, so a read of
-                                                       the same address returns the new value
+   A read and a write whose address and data have      the write is performed first, so a read of
+   both been taken, waiting together                   the same address returns the new value. A
+                                                       read taken while the write still lacks its
+                                                       address or data, or while the previous
+                                                       write response waits to be accepted, is
+                                                       performed first
    IRQ_STATUS write-one-to-clear and a new event of    the event wins and the bit stays set
    the same bit in the same cycle
    A counter read while the counter increments         either value may be returned (order free)
