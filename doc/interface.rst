@@ -127,24 +127,28 @@ dropped without a chip, and a TIMING_STEP of 0 acts as 1. A template's sign refe
 middle of a chip's frequency pulse (TEMPLATE_PHASE 2 for the model's
 templates), and TIMING_PHASE 0x800000 then puts the strobes on the chip
 centres with chip 4 as the first sync chip.
+
 Counters are 32 bits, wrap, and are cleared only by rst_n. irq is high while
 any bit is set in both IRQ_STATUS and IRQ_ENABLE. Events reach the counters
 and IRQ_STATUS through a synchronizer into aclk, a few aclk cycles after the
-core cycle that causes them. Overflow events that fall close together are
+core cycle that causes them. A burst counts as completed when its last chip
+enters the output queue. Overflow events that fall close together are
 queued in the core and counted one in every 16 core cycles, so each is
 counted once whatever the phase of aclk; at most 15 can wait, and a sixteenth
 within that time is not counted.
 
 Configuration registers (THRESHOLD to LOOP_GAIN) may be written at any time
-and read back at once, but the core takes them when it starts running, so a
-write while the core runs takes effect at the next start. CTRL takes effect at
-once, and a write that changes ENABLE is answered only when the core has
-taken the new value (about two clk_core and three aclk cycles), so that a
-configuration write that follows cannot be half taken: clearing ENABLE or changing CLOCK_SELECT while a burst is replayed ends
-that burst with an error beat, drops the queued bursts and the held peaks,
-and counts an abort. The core starts running again from a cleared window
-once ENABLE is set, the clock switch has completed and every lane has
-reloaded its sign reference from its template.
+and read back at once, but the core takes them when a write that sets ENABLE
+reaches it, before that write is answered, so a later write takes effect at
+the next such write. A restart after a clock switch or a replay overflow
+keeps the values in use. CTRL takes effect at once, and a write that changes
+ENABLE is answered only when the core has taken the new value (about two
+clk_core and three aclk cycles), so that a configuration write that follows
+cannot be half taken. Clearing ENABLE or changing CLOCK_SELECT while a burst
+is replayed ends that burst with an error beat, drops the queued bursts and
+the held peaks, and counts an abort. The core starts running again from a
+cleared window once ENABLE is set, the clock switch has completed and every
+lane has reloaded its sign reference from its template.
 
 AXI transactions
 ~~~~~~~~~~~~~~~~
