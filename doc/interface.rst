@@ -64,10 +64,10 @@ both high. rx_valid stays high and the beat stays unchanged until it is taken.
 rx_ready may stay low for any time. A burst is BURST_CHIPS beats, the first
 with rx_first and the last with rx_last. rx_doppler holds the burst's F on
 every beat of the burst. A burst that ends by an error ends with one extra
-beat with rx_last and rx_error set and zero data; if no beat of the burst had
-been delivered, that beat has rx_first as well. A burst whose samples were
-overwritten before its replay began is one beat with rx_first, rx_last and
-rx_error set. Bursts are delivered in the order in which their first sync
+beat with rx_last and rx_error set, rx_sync low and zero data. If no beat of
+the burst had been delivered, that beat has rx_first as well. A burst whose
+samples were overwritten before its replay began is one beat with rx_first,
+rx_last and rx_error set, rx_sync low and zero data. Bursts are delivered in the order in which their first sync
 peaks were found.
 
 The replay of a burst starts 268 samples ahead of its segment 1 peak, and the
