@@ -325,7 +325,7 @@ Loop filter and step. With the shifts KP and KI of register LOOP_GAIN::
 
     I_k = sat_30(I_(k-1) + sat_30(err_k << KI))
     v_k = sat_21(sat_22(err_k << KP) + (I_k >>> 8))
-    W   = W0 - v_k
+    W   = clamp(W0 - v_k, 1, 2^24 - 1)
 
 v is limited to plus or minus 2^20, so with W0 below 2^24 / 3 - 2^20 the step
 stays below a third of a turn and two strobes are always at least three steps
