@@ -215,10 +215,11 @@ Resets
             any burst are untouched.
    =======  ==================================================================
 
-Both resets are asserted asynchronously and released synchronously, and act
-as synchronous clears in the aclk domain, so clk_wb and aclk must run while
-either is low. During rst_n clk_core runs from clk_wb, so that the core's
-clears take effect. The two may be released in either order:
+Both resets act as synchronous clears in the aclk domain, and rst_n reaches
+the clock mux through a synchronizer in clk_wb, so each reset must stay low
+for the time that the interface specification gives (Resets), with clk_wb and
+aclk running. During rst_n clk_core is handed to clk_wb (see Clock switch), so
+that the core's clears take effect. The two may be released in either order:
 
 - After aresetn rises, the ready outputs rise at the third aclk edge, and an
   access presented earlier waits for them and completes normally.
