@@ -362,15 +362,16 @@ three samples that the late value waits for and the interpolator pipeline.
 Output
 ~~~~~~
 
-The output queue holds sixteen beats of {rx_i, rx_q, rx_first, rx_last,
-rx_sync, rx_error}, with the burst's F on rx_doppler, behind the port
-register. A read first shows in the queue's fill 14 cycles after it issues
-(buffer 4, mixer 7, loop 1, beat 1, queue 1), and the replay reserves an
-entry for every read in flight, so eight entries would stall it below one
-sample per cycle. Chip k (k = 0 .. BURST_CHIPS - 1)
-has rx_first for k = 0, rx_last for the last chip, and rx_sync when it lies in
-a sync segment: 4 <= k < 68 or 68 + GAP_CHIPS <= k < 132 + GAP_CHIPS.
-rx_ready drives only the queue's control.
+The output queue holds sixteen beats behind the port register, each with
+{rx_i, rx_q, rx_first, rx_last, rx_sync, rx_error} and its burst's F for
+rx_doppler. The queue and the port register can thus hold up to 17 one-beat
+bursts, each with its own F. A read first shows in the queue's fill 14
+cycles after it issues (buffer 4, mixer 7, loop 1, beat 1, queue 1), and the
+replay reserves an entry for every read in flight, so eight entries would
+stall it below one sample per cycle. Chip k (k = 0 .. BURST_CHIPS - 1) has
+rx_first for k = 0, rx_last for the last chip, and rx_sync when it lies in a
+sync segment: 4 <= k < 68 or 68 + GAP_CHIPS <= k < 132 + GAP_CHIPS. rx_ready
+drives only the queue's control.
 
 Gain hold
 ~~~~~~~~~
