@@ -140,7 +140,12 @@ A switch runs as follows:
    switch has completed and the lane has reloaded its sign reference. Samples
    count from the rise of STATUS.RUNNING.
 
-rst_n returns the select to clk_wb, glitch-free, from either source.
+rst_n returns the select to clk_wb, glitch-free, from either source. A
+running clk_nb stops at its own falling edge, so clk_core can run on clk_nb
+for up to about four clk_nb cycles after rst_n falls before it is handed to
+clk_wb. rst_n also restarts clk_core where clk_nb has stopped, as after step 1
+or at power-up, when it stays low for the time that the interface
+specification gives (Resets).
 
 Forwarded clock
 ~~~~~~~~~~~~~~~

@@ -403,22 +403,28 @@ The glitch-free mux has an enable flop on the falling edge of each source and
 a ``sky130_fd_sc_hd__dlclkp`` gate on each source. CTRL.CLOCK_SELECT reaches
 the mux through a two-flop synchronizer in clk_wb only, and the wideband side
 alone decides: it raises a claim, which is synchronized into clk_nb, and the
-narrowband side runs whenever it sees no claim. The claim is raised only
-while the narrowband enable is seen high, clk_wb starts once that enable is
-seen low, and the claim drops only after clk_wb has stopped. Two sides that
-each synchronized the select could both enable their clocks when the select
-reverses in mid-handshake; a single owner of the decision cannot. clk_core
-therefore never carries a pulse shorter than the shorter phase of either
-source, and a switch completes within eight cycles of the slower clock
+narrowband side runs whenever it sees no claim. In a switch the claim is
+raised only while the narrowband enable is seen high, clk_wb starts once that
+enable is seen low, and the claim drops only after clk_wb has stopped. Two
+sides that each synchronized the select could both enable their clocks when
+the select reverses in mid-handshake; a single owner of the decision cannot.
+clk_core therefore never carries a pulse shorter than the shorter phase of
+either source, and a switch completes within eight cycles of the slower clock
 (clk_nb) after the select changes at the mux.
 
-While rst_n is low, clk_nb is stopped at once and clk_core is handed to
-clk_wb two clk_wb edges later, so that clk_core runs through the reset and
-the synchronous clears of the core take effect. A switch to a clk_nb that is
-not running stops clk_core until rst_n. rst_n therefore returns clk_core and
-clk_core_out to clk_wb, glitch-free, even from narrowband, and the
-down-converter and the despreader must be reset with rst_n, since they run on
-clk_core_out.
+While rst_n is low, the wideband side raises its claim, so a running clk_nb
+stops at its own falling edge and clk_core is handed to clk_wb, glitch-free,
+once the narrowband enable is seen low. clk_core keeps running on clk_nb for
+up to about four clk_nb cycles first, and then runs on clk_wb through the
+reset, so that the synchronous clears of the core take effect. The clk_nb
+side takes no reset from rst_n, and each gate enable changes only at its
+source's falling edge while that source runs. A reset seen in clk_wb for
+eight cycles clears the clk_nb side. A running clk_nb has stopped by then,
+and where clk_nb is stopped with its enable set, as at power-up, the clear
+starts clk_core on clk_wb. A switch to a clk_nb that is not running stops
+clk_core until rst_n. rst_n therefore returns clk_core and clk_core_out to
+clk_wb, glitch-free, even from narrowband, and the down-converter and the
+despreader must be reset with rst_n, since they run on clk_core_out.
 
 clk_core_out forwards clk_core to the neighbours, so that they switch sources
 with the block and run in phase with it. A pair of clkinv_2 beside the mux
@@ -457,13 +463,15 @@ synthesis.
 Resets
 ------
 
-``rst_n`` is the block reset. It is synchronized into clk_wb, clk_nb,
-clk_core and aclk (asserted asynchronously, released on the second edge of
-each clock), and resets the core, the clock mux and the configuration
-registers, enable and clock select included. Flops that drive SRAM pins and
-the clk_core half of the memory-window handshake take a synchronous clear
-from a copy of rst_n synchronized on both edges, so an assertion can never
-change an SRAM input near its clock edge.
+``rst_n`` is the block reset. It resets the core, the clock mux and the
+configuration registers, enable and clock select included. In clk_core it is
+asserted asynchronously and released on the second clock edge. clk_wb and
+aclk take it through two-flop synchronizers that sample it, and the clk_nb
+side of the clock mux does not take it (see Clocks and modes), so rst_n must
+stay low for the time that the interface specification gives (Resets).
+Flops that drive SRAM pins and the clk_core half of the memory-window
+handshake take a synchronous clear from a copy of rst_n synchronized on both
+edges, so an assertion can never change an SRAM input near its clock edge.
 
 ``aresetn`` resets only the AXI channel logic. It is synchronized into aclk on
 both edges and acts as a synchronous clear, because the configuration
