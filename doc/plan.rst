@@ -448,12 +448,18 @@ aclk in test mode.
    ===========  ==============================================  ======================================
    Mode         Case analysis                                   Timed clocks
    ===========  ==============================================  ======================================
-   wideband     test_mode 0, scan_en 0, select wideband         clk_core from clk_wb, clk_wb, clk_nb,
+   wideband     test_mode 0, scan_en 0                          clk_core from clk_wb, clk_wb, clk_nb,
                                                                 aclk
-   narrowband   test_mode 0, scan_en 0, select narrowband       clk_core from clk_nb, clk_wb, clk_nb,
+   narrowband   test_mode 0, scan_en 0                          clk_core from clk_nb, clk_wb, clk_nb,
                                                                 aclk
    shift        test_mode 1, scan_en 1                          scan_clk
    ===========  ==============================================  ======================================
+
+Each functional mode stops the clock of the unselected source at the output
+of its gate (``set_sense -type clock -stop_propagation`` on the GCLK pin), so
+clk_core has a single master. The GATE pins carry no case value, and the
+clock-gating setup and hold checks of both gates, from their falling-edge
+enable flops, are timed in both functional modes.
 
 Scan capture (test_mode 1, scan_en 0) uses scan_clk on both trees and is not
 a timed mode of the sign-off. Its hold paths between the aclk and clk_core
