@@ -140,7 +140,12 @@ A switch runs as follows:
    switch has completed and the lane has reloaded its sign reference. Samples
    count from the rise of STATUS.RUNNING.
 
-rst_n returns the select to clk_wb, glitch-free, from either source.
+rst_n returns the select to clk_wb, glitch-free, from either source. A
+running clk_nb stops at its own falling edge, so clk_core can run on clk_nb
+for up to about four clk_nb cycles after rst_n falls before it is handed to
+clk_wb. rst_n also restarts clk_core where clk_nb has stopped, as after step 1
+or at power-up, when it stays low for the time that the interface
+specification gives (Resets).
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
@@ -215,10 +220,11 @@ Resets
             any burst are untouched.
    =======  ==================================================================
 
-Both resets are asserted asynchronously and released synchronously, and act
-as synchronous clears in the aclk domain, so clk_wb and aclk must run while
-either is low. During rst_n clk_core runs from clk_wb, so that the core's
-clears take effect. The two may be released in either order:
+Both resets act as synchronous clears in the aclk domain, and rst_n reaches
+the clock mux through a synchronizer in clk_wb, so each reset must stay low
+for the time that the interface specification gives (Resets), with clk_wb and
+aclk running. During rst_n clk_core is handed to clk_wb (see Clock switch), so
+that the core's clears take effect. The two may be released in either order:
 
 - After aresetn rises, the ready outputs rise at the third aclk edge, and an
   access presented earlier waits for them and completes normally.

@@ -64,10 +64,10 @@ both high. rx_valid stays high and the beat stays unchanged until it is taken.
 rx_ready may stay low for any time. A burst is BURST_CHIPS beats, the first
 with rx_first and the last with rx_last. rx_doppler holds the burst's F on
 every beat of the burst. A burst that ends by an error ends with one extra
-beat with rx_last and rx_error set and zero data; if no beat of the burst had
-been delivered, that beat has rx_first as well. A burst whose samples were
-overwritten before its replay began is one beat with rx_first, rx_last and
-rx_error set. Bursts are delivered in the order in which their first sync
+beat with rx_last and rx_error set, rx_sync low and zero data. If no beat of
+the burst had been delivered, that beat has rx_first as well. A burst whose
+samples were overwritten before its replay began is one beat with rx_first,
+rx_last and rx_error set, rx_sync low and zero data. Bursts are delivered in the order in which their first sync
 peaks were found.
 
 The replay of a burst starts 268 samples ahead of its segment 1 peak, and the
@@ -107,7 +107,8 @@ register. Fields not listed read as zero and ignore writes.
    0x030    IRQ_ENABLE          RW      0              [3:0] as IRQ_STATUS
    0x034    BURST_COUNT         RO      0              bursts completed without error
    0x038    FALSE_ALARM_COUNT   RO      0              rejected peak pairs
-   0x03C    OVERFLOW_COUNT      RO      0              bursts lost or ended by overflow
+   0x03C    OVERFLOW_COUNT      RO      0              bursts dropped with the queue full, expired,
+                                                       or ended by overflow
    0x040    ABORT_COUNT         RO      0              bursts ended by a mode change or disable
    0x044    LAST_DOPPLER        RO      0              F of the last burst completed without
                                                        error
@@ -126,24 +127,28 @@ dropped without a chip, and a TIMING_STEP of 0 acts as 1. A template's sign refe
 middle of a chip's frequency pulse (TEMPLATE_PHASE 2 for the model's
 templates), and TIMING_PHASE 0x800000 then puts the strobes on the chip
 centres with chip 4 as the first sync chip.
+
 Counters are 32 bits, wrap, and are cleared only by rst_n. irq is high while
 any bit is set in both IRQ_STATUS and IRQ_ENABLE. Events reach the counters
 and IRQ_STATUS through a synchronizer into aclk, a few aclk cycles after the
-core cycle that causes them. Overflow events that fall close together are
+core cycle that causes them. A burst counts as completed when its last chip
+enters the output queue. Overflow events that fall close together are
 queued in the core and counted one in every 16 core cycles, so each is
 counted once whatever the phase of aclk; at most 15 can wait, and a sixteenth
 within that time is not counted.
 
 Configuration registers (THRESHOLD to LOOP_GAIN) may be written at any time
-and read back at once, but the core takes them when it starts running, so a
-write while the core runs takes effect at the next start. CTRL takes effect at
-once, and a write that changes ENABLE is answered only when the core has
-taken the new value (about two clk_core and three aclk cycles), so that a
-configuration write that follows cannot be half taken: clearing ENABLE or changing CLOCK_SELECT while a burst is replayed ends
-that burst with an error beat, drops the queued bursts and the held peaks,
-and counts an abort. The core starts running again from a cleared window
-once ENABLE is set, the clock switch has completed and every lane has
-reloaded its sign reference from its template.
+and read back at once, but the core takes them when a write that sets ENABLE
+reaches it, before that write is answered, so a later write takes effect at
+the next such write. A restart after a clock switch or a replay overflow
+keeps the values in use. CTRL takes effect at once, and a write that changes
+ENABLE is answered only when the core has taken the new value (about two
+clk_core and three aclk cycles), so that a configuration write that follows
+cannot be half taken. Clearing ENABLE or changing CLOCK_SELECT while a burst
+is replayed ends that burst with an error beat, drops the queued bursts and
+the held peaks, and counts an abort. The core starts running again from a
+cleared window once ENABLE is set, the clock switch has completed and every
+lane has reloaded its sign reference from its template.
 
 AXI transactions
 ~~~~~~~~~~~~~~~~
@@ -168,8 +173,12 @@ Where requests meet, the outcome is fixed as follows:
    ==================================================  =============================================
    Case                                                Outcome
    ==================================================  =============================================
-   AXI read and write valid in the same cycle          the write is performed first, so a read of
-                                                       the same address returns the new value
+   A read and a write whose address and data have      the write is performed first, so a read of
+   both been taken, waiting together                   the same address returns the new value. A
+                                                       read taken while the write still lacks its
+                                                       address or data, or while the previous
+                                                       write response waits to be accepted, is
+                                                       performed first
    IRQ_STATUS write-one-to-clear and a new event of    the event wins and the bit stays set
    the same bit in the same cycle
    A counter read while the counter increments         either value may be returned (order free)
@@ -178,8 +187,11 @@ Where requests meet, the outcome is fixed as follows:
                                                        cycle
    Replay read reaching the newest sample (a gap in    the replay holds, so the output pauses
    ddc_valid)
-   Replay falling 2,040 samples behind the writes      the burst ends with an error beat and an
-                                                       overflow is counted
+   Replay falling 2,040 samples behind the writes      the burst ends with an error beat, an
+                                                       overflow is counted, and the core restarts
+                                                       as after a disable: queued bursts and a held
+                                                       peak are dropped without a count, and
+                                                       samples are dropped until RUNNING rises
    A queued burst's samples overwritten before its     one beat with rx_first, rx_last and rx_error,
    replay                                              and an overflow is counted
    A third accepted burst while two are queued         the new burst is dropped and counted as an
@@ -191,8 +203,11 @@ Where requests meet, the outcome is fixed as follows:
 Resets
 ------
 
-Each reset may be asserted at any time. While a reset is low, no port
-accepts a transfer that the logic behind it would have to take.
+Each reset may be asserted at any time. rst_n must stay low for at least four
+aclk cycles, and aresetn for at least two, with clk_wb and aclk running. If
+clk_nb is not running at power-up, or has stopped while it drove clk_core,
+rst_n must stay low for at least six aclk cycles. While a reset is low, no
+port accepts a transfer that the logic behind it would have to take.
 
 .. table:: Outcome of each reset alone
 

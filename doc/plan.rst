@@ -82,11 +82,11 @@ bits wide, wrapping. The burst buffer write address of sample n is n mod 2048.
 Samples that arrive while the core is not running are dropped. STATUS.RUNNING
 tells the host when samples are taken.
 
-A change of the clock select, a clear of CTRL.ENABLE or a burst buffer error
-never leaves a half-processed state behind: the core stops running, ends the
-burst being replayed (see Burst sequencing), drops the queued descriptors and
-the held peaks, and starts running again from a cleared window when the
-conditions above hold again.
+A change of the clock select, a clear of CTRL.ENABLE or a replay that falls
+2,040 samples behind never leaves a half-processed state behind: the core
+stops running, ends the burst being replayed (see Burst sequencing), drops the
+queued descriptors and the held peaks, and starts running again from a cleared
+window when the conditions above hold again.
 
 Algorithms
 ----------
@@ -325,7 +325,7 @@ Loop filter and step. With the shifts KP and KI of register LOOP_GAIN::
 
     I_k = sat_30(I_(k-1) + sat_30(err_k << KI))
     v_k = sat_21(sat_22(err_k << KP) + (I_k >>> 8))
-    W   = W0 - v_k
+    W   = clamp(W0 - v_k, 1, 2^24 - 1)
 
 v is limited to plus or minus 2^20, so with W0 below 2^24 / 3 - 2^20 the step
 stays below a third of a turn and two strobes are always at least three steps
@@ -362,15 +362,16 @@ three samples that the late value waits for and the interpolator pipeline.
 Output
 ~~~~~~
 
-The output queue holds sixteen beats of {rx_i, rx_q, rx_first, rx_last,
-rx_sync, rx_error}, with the burst's F on rx_doppler, behind the port
-register. A read first shows in the queue's fill 14 cycles after it issues
-(buffer 4, mixer 7, loop 1, beat 1, queue 1), and the replay reserves an
-entry for every read in flight, so eight entries would stall it below one
-sample per cycle. Chip k (k = 0 .. BURST_CHIPS - 1)
-has rx_first for k = 0, rx_last for the last chip, and rx_sync when it lies in
-a sync segment: 4 <= k < 68 or 68 + GAP_CHIPS <= k < 132 + GAP_CHIPS.
-rx_ready drives only the queue's control.
+The output queue holds sixteen beats behind the port register, each with
+{rx_i, rx_q, rx_first, rx_last, rx_sync, rx_error} and its burst's F for
+rx_doppler. The queue and the port register can thus hold up to 17 one-beat
+bursts, each with its own F. A read first shows in the queue's fill 14
+cycles after it issues (buffer 4, mixer 7, loop 1, beat 1, queue 1), and the
+replay reserves an entry for every read in flight, so eight entries would
+stall it below one sample per cycle. Chip k (k = 0 .. BURST_CHIPS - 1) has
+rx_first for k = 0, rx_last for the last chip, and rx_sync when it lies in a
+sync segment: 4 <= k < 68 or 68 + GAP_CHIPS <= k < 132 + GAP_CHIPS. rx_ready
+drives only the queue's control.
 
 Gain hold
 ~~~~~~~~~
@@ -402,22 +403,28 @@ The glitch-free mux has an enable flop on the falling edge of each source and
 a ``sky130_fd_sc_hd__dlclkp`` gate on each source. CTRL.CLOCK_SELECT reaches
 the mux through a two-flop synchronizer in clk_wb only, and the wideband side
 alone decides: it raises a claim, which is synchronized into clk_nb, and the
-narrowband side runs whenever it sees no claim. The claim is raised only
-while the narrowband enable is seen high, clk_wb starts once that enable is
-seen low, and the claim drops only after clk_wb has stopped. Two sides that
-each synchronized the select could both enable their clocks when the select
-reverses in mid-handshake; a single owner of the decision cannot. clk_core
-therefore never carries a pulse shorter than the shorter phase of either
-source, and a switch completes within eight cycles of the slower clock
+narrowband side runs whenever it sees no claim. In a switch the claim is
+raised only while the narrowband enable is seen high, clk_wb starts once that
+enable is seen low, and the claim drops only after clk_wb has stopped. Two
+sides that each synchronized the select could both enable their clocks when
+the select reverses in mid-handshake; a single owner of the decision cannot.
+clk_core therefore never carries a pulse shorter than the shorter phase of
+either source, and a switch completes within eight cycles of the slower clock
 (clk_nb) after the select changes at the mux.
 
-While rst_n is low, clk_nb is stopped at once and clk_core is handed to
-clk_wb two clk_wb edges later, so that clk_core runs through the reset and
-the synchronous clears of the core take effect. A switch to a clk_nb that is
-not running stops clk_core until rst_n. rst_n therefore returns clk_core and
-clk_core_out to clk_wb, glitch-free, even from narrowband, and the
-down-converter and the despreader must be reset with rst_n, since they run on
-clk_core_out.
+While rst_n is low, the wideband side raises its claim, so a running clk_nb
+stops at its own falling edge and clk_core is handed to clk_wb, glitch-free,
+once the narrowband enable is seen low. clk_core keeps running on clk_nb for
+up to about four clk_nb cycles first, and then runs on clk_wb through the
+reset, so that the synchronous clears of the core take effect. The clk_nb
+side takes no reset from rst_n, and each gate enable changes only at its
+source's falling edge while that source runs. A reset seen in clk_wb for
+eight cycles clears the clk_nb side. A running clk_nb has stopped by then,
+and where clk_nb is stopped with its enable set, as at power-up, the clear
+starts clk_core on clk_wb. A switch to a clk_nb that is not running stops
+clk_core until rst_n. rst_n therefore returns clk_core and clk_core_out to
+clk_wb, glitch-free, even from narrowband, and the down-converter and the
+despreader must be reset with rst_n, since they run on clk_core_out.
 
 clk_core_out forwards clk_core to the neighbours, so that they switch sources
 with the block and run in phase with it. A pair of clkinv_2 beside the mux
@@ -441,12 +448,18 @@ aclk in test mode.
    ===========  ==============================================  ======================================
    Mode         Case analysis                                   Timed clocks
    ===========  ==============================================  ======================================
-   wideband     test_mode 0, scan_en 0, select wideband         clk_core from clk_wb, clk_wb, clk_nb,
+   wideband     test_mode 0, scan_en 0                          clk_core from clk_wb, clk_wb, clk_nb,
                                                                 aclk
-   narrowband   test_mode 0, scan_en 0, select narrowband       clk_core from clk_nb, clk_wb, clk_nb,
+   narrowband   test_mode 0, scan_en 0                          clk_core from clk_nb, clk_wb, clk_nb,
                                                                 aclk
    shift        test_mode 1, scan_en 1                          scan_clk
    ===========  ==============================================  ======================================
+
+Each functional mode stops the clock of the unselected source at the output
+of its gate (``set_sense -type clock -stop_propagation`` on the GCLK pin), so
+clk_core has a single master. The GATE pins carry no case value, and the
+clock-gating setup and hold checks of both gates, from their falling-edge
+enable flops, are timed in both functional modes.
 
 Scan capture (test_mode 1, scan_en 0) uses scan_clk on both trees and is not
 a timed mode of the sign-off. Its hold paths between the aclk and clk_core
@@ -456,13 +469,15 @@ synthesis.
 Resets
 ------
 
-``rst_n`` is the block reset. It is synchronized into clk_wb, clk_nb,
-clk_core and aclk (asserted asynchronously, released on the second edge of
-each clock), and resets the core, the clock mux and the configuration
-registers, enable and clock select included. Flops that drive SRAM pins and
-the clk_core half of the memory-window handshake take a synchronous clear
-from a copy of rst_n synchronized on both edges, so an assertion can never
-change an SRAM input near its clock edge.
+``rst_n`` is the block reset. It resets the core, the clock mux and the
+configuration registers, enable and clock select included. In clk_core it is
+asserted asynchronously and released on the second clock edge. clk_wb and
+aclk take it through two-flop synchronizers that sample it, and the clk_nb
+side of the clock mux does not take it (see Clocks and modes), so rst_n must
+stay low for the time that the interface specification gives (Resets).
+Flops that drive SRAM pins and the clk_core half of the memory-window
+handshake take a synchronous clear from a copy of rst_n synchronized on both
+edges, so an assertion can never change an SRAM input near its clock edge.
 
 ``aresetn`` resets only the AXI channel logic. It is synchronized into aclk on
 both edges and acts as a synchronous clear, because the configuration
