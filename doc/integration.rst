@@ -141,11 +141,11 @@ A switch runs as follows:
    count from the rise of STATUS.RUNNING.
 
 rst_n returns the select to clk_wb, glitch-free, from either source. A
-running clk_nb stops at its own falling edge, so clk_core can run on clk_nb
-for up to about four clk_nb cycles after rst_n falls before it is handed to
-clk_wb. rst_n also restarts clk_core where clk_nb has stopped, as after step 1
-or at power-up, when it stays low for the time that the interface
-specification gives (Resets).
+running clk_nb stops at its next falling edge, so clk_core can run on clk_nb
+for one more cycle after rst_n falls before it is handed to clk_wb. rst_n also
+restarts clk_core after a switch to a stopped clk_nb (step 1). At power-up
+clk_nb must run while rst_n is low, as the interface specification states
+(Resets).
 
 Forwarded clock
 ~~~~~~~~~~~~~~~

@@ -204,9 +204,8 @@ Resets
 ------
 
 Each reset may be asserted at any time. rst_n must stay low for at least four
-aclk cycles, and aresetn for at least two, with clk_wb and aclk running. If
-clk_nb is not running at power-up, or has stopped while it drove clk_core,
-rst_n must stay low for at least six aclk cycles. While a reset is low, no
+aclk cycles, and aresetn for at least two, with clk_wb and aclk running. At
+power-up clk_nb must run as well while rst_n is low. While a reset is low, no
 port accepts a transfer that the logic behind it would have to take.
 
 .. table:: Outcome of each reset alone

@@ -412,17 +412,18 @@ clk_core therefore never carries a pulse shorter than the shorter phase of
 either source, and a switch completes within eight cycles of the slower clock
 (clk_nb) after the select changes at the mux.
 
-While rst_n is low, the wideband side raises its claim, so a running clk_nb
-stops at its own falling edge and clk_core is handed to clk_wb, glitch-free,
-once the narrowband enable is seen low. clk_core keeps running on clk_nb for
-up to about four clk_nb cycles first, and then runs on clk_wb through the
-reset, so that the synchronous clears of the core take effect. The clk_nb
-side takes no reset from rst_n, and each gate enable changes only at its
-source's falling edge while that source runs. A reset seen in clk_wb for
-eight cycles clears the clk_nb side. A running clk_nb has stopped by then,
-and where clk_nb is stopped with its enable set, as at power-up, the clear
-starts clk_core on clk_wb. A switch to a clk_nb that is not running stops
-clk_core until rst_n. rst_n therefore returns clk_core and clk_core_out to
+While rst_n is low, the clk_nb reset synchronizer holds the narrowband
+enable's input low, and the enable flop takes it at the next falling edge of
+clk_nb like any other change, so each gate enable changes only at its
+source's falling edge. clk_core thus runs on clk_nb for at most one more
+cycle. The wideband side raises its claim once it sees the reset and starts
+clk_wb two clk_wb edges later, when the synchronized narrowband enable can no
+longer hold a value from before the reset, and clk_core then runs on clk_wb
+through the reset, so that the synchronous clears of the core take effect. A
+switch to a clk_nb that is not running stops clk_core until rst_n, which
+starts clk_wb because that narrowband enable never rose. At power-up clk_nb
+must run while rst_n is low, since the narrowband enable takes the reset only
+at a falling edge. rst_n therefore returns clk_core and clk_core_out to
 clk_wb, glitch-free, even from narrowband, and the down-converter and the
 despreader must be reset with rst_n, since they run on clk_core_out.
 
@@ -470,11 +471,11 @@ Resets
 ------
 
 ``rst_n`` is the block reset. It resets the core, the clock mux and the
-configuration registers, enable and clock select included. In clk_core it is
-asserted asynchronously and released on the second clock edge. clk_wb and
-aclk take it through two-flop synchronizers that sample it, and the clk_nb
-side of the clock mux does not take it (see Clocks and modes), so rst_n must
-stay low for the time that the interface specification gives (Resets).
+configuration registers, enable and clock select included. In clk_core and
+clk_nb it is asserted asynchronously and released on the second clock edge.
+clk_wb and aclk take it through two-flop synchronizers that sample it, so
+rst_n must stay low for the time that the interface specification gives
+(Resets).
 Flops that drive SRAM pins and the clk_core half of the memory-window
 handshake take a synchronous clear from a copy of rst_n synchronized on both
 edges, so an assertion can never change an SRAM input near its clock edge.
