@@ -129,8 +129,17 @@ $(FLOW)/detail_route.odb: $(FLOW)/detail_route.inputs
 $(FLOW)/route.inputs: $(SETTINGS) flow/route_antennas.tcl flow/reroute_nets.tcl $(FLOW)/detail_route.odb FORCE
 	$(hash)
 
+# A run that stops on a pin without access point records it, and the next run passes it.
+define route_runs
+	rm -f $(FLOW)/reports/$(1)_access.txt
+	for run in 1 2 3 4; do \
+	    $(OPENROAD) -log $(FLOW)/logs/$(1)_$$run.log flow/$(1).tcl && exit 0; \
+	    [ $$(cat $(FLOW)/reports/$(1)_access.txt 2>/dev/null | wc -l) = $$run ] || exit 1; \
+	done; exit 1
+endef
+
 $(FLOW)/route.odb: $(FLOW)/route.inputs
-	$(OPENROAD) -log $(FLOW)/logs/route_antennas.log flow/route_antennas.tcl
+	$(call route_runs,route_antennas)
 
 # filler cells
 $(FLOW)/fill.inputs: $(SETTINGS) flow/finish.tcl flow/rename_nets.tcl $(FLOW)/route.odb FORCE
@@ -149,7 +158,7 @@ $(FLOW)/final.inputs: $(SETTINGS) flow/eco.tcl flow/clock_eco.tcl flow/rename_ne
 	$(hash)
 
 $(FLOW)/final.odb: $(FLOW)/final.inputs
-	$(OPENROAD) -log $(FLOW)/logs/eco.log flow/eco.tcl
+	$(call route_runs,eco)
 
 $(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py > $(FLOW)/logs/gds.log 2>&1 || { tail $(FLOW)/logs/gds.log; exit 1; }

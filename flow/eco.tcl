@@ -116,8 +116,9 @@ for {set round 1} {$round <= 4} {incr round} {
     check_placement -verbose
     puts "eco round $round:"
     remove_changed_wires $before
+    access_cells eco route_$round
     global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
-    detailed_route -output_drc $reports/eco_route_drc_$round.rpt -verbose 1
+    route_changed eco route_$round -output_drc $reports/eco_route_drc_$round.rpt -verbose 1
 }
 
 for {set round 1} {$round <= 3} {incr round} {
@@ -128,7 +129,8 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas -ratio_margin 10
     detailed_placement
     remove_changed_wires $before
-    detailed_route -output_drc $reports/eco_antenna_drc_$round.rpt -verbose 1
+    access_cells eco antenna_$round
+    route_changed eco antenna_$round -output_drc $reports/eco_antenna_drc_$round.rpt -verbose 1
 }
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -11,22 +11,29 @@ proc cell_places {} {
 }
 
 proc remove_changed_wires {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
+    }
+    set count [remove_wires_near $changed]
+    puts "[llength $changed] cells changed, $count nets to route again"
+}
+
+proc remove_wires_near {cells} {
     set block [ord::get_db_block]
     set reach [ord::microns_to_dbu 5]
     set bin [ord::microns_to_dbu 20]
 
     set bins {}
-    set changed {}
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
         dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
     }
 
     set nets {}
-    foreach inst $changed {
+    foreach inst $cells {
         set box [$inst getBBox]
         set x0 [expr {[$box xMin] - $reach}]
         set y0 [expr {[$box yMin] - $reach}]
@@ -53,5 +60,38 @@ proc remove_changed_wires {before} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         $net setNonDefaultRule NULL
     }
-    puts "[llength $changed] cells changed, [dict size $nets] nets to route again"
+    return [dict size $nets]
+}
+
+# pins without access point
+# A net taken up can reach pins far from the changed cells, where wires that stay may cover a
+# pin's only access point. The router then stops with DRT-1231, and a second route in the same
+# session does not recover. The stage records the pin's cell and stops, and make runs it again:
+# the new run takes up the nets around the recorded cells in the same round as well.
+proc access_cells {stage round} {
+    set file $::env(FLOW)/reports/${stage}_access.txt
+    set cells {}
+    if {![file exists $file]} { return $cells }
+    set channel [open $file]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {![regexp {^(\S+) (\S+)$} $line -> recorded name]} { error "$file: line not understood: $line" }
+        if {$recorded ne $round} continue
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} { error "$file: no instance $name" }
+        lappend cells $inst
+    }
+    close $channel
+    if {[llength $cells]} {
+        puts "$stage round $round: [remove_wires_near $cells] nets around [llength $cells] recorded cells to route again"
+    }
+    return $cells
+}
+
+proc route_changed {stage round args} {
+    if {![catch {tee -variable output [list detailed_route {*}$args]} message]} return
+    if {![regexp {Pin (\S+)/\S+ does not have access point} $output -> name]} { error $message }
+    set channel [open $::env(FLOW)/reports/${stage}_access.txt a]
+    puts $channel "$round $name"
+    close $channel
+    error "$stage round $round: no access point on $name, recorded for the next run"
 }

@@ -16,7 +16,8 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_antennas -ratio_margin 10
     detailed_placement
     remove_changed_wires $before
-    detailed_route -output_drc $reports/route_antennas_drc_$round.rpt -verbose 1
+    access_cells route_antennas $round
+    route_changed route_antennas $round -output_drc $reports/route_antennas_drc_$round.rpt -verbose 1
 }
 if {[check_antennas -report_file $reports/antenna_route.rpt] != 0} {
     puts "antenna violations remain after three rounds"
