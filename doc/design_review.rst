@@ -413,9 +413,10 @@ trials of the cone stage that followed it (runs/24-cone-timing.rst).
        diodes, the region's 2,023 nets) ended clean after 10 passes and the
        second (2 nets, 2 diodes, 18 nets) after 6, and the check then found
        no net over the rule. The 1.2 candidate's antenna, routing, frozen,
-       drc and lvs checks passed (run 24). Open: the candidate misses setup
-       in the copied cones (run 24), and a cone stage that meets it will
-       need the antenna stage run again.
+       drc and lvs checks passed (run 24). The candidate missed setup in the
+       copied cones (run 24), and the ECO was not completed: release 1.2 is
+       a new layout from the RTL, which carries the clear (run 25), and the
+       ECO stages run at commit 9f886c1, outside the build.
    * - F3
      - The frozen check compares the final layout with the 1.0 database, so
        goals set from the cone step's own count fail by the clear gates and
@@ -427,8 +428,9 @@ trials of the cone stage that followed it (runs/24-cone-timing.rst).
        5,192 rerouted, commit 87b9c4d) are the sums of what every stage
        prints, the diodes and the antenna stage's nets included, and the
        candidate's goals check passed with 916 added, 729 removed and 2,739
-       rerouted (run 24); the check counts none of the 31 diodes. A cone
-       stage of another form needs its counts taken again.
+       rerouted (run 24); the check counts none of the 31 diodes. The ECO
+       configuration stays in signoff/ for commit 9f886c1, where its stages
+       run; release 1.2's new layout has no frozen or goals check.
    * - F4
      - Deriving the registers to copy from an equiv run inside the build
        needs a sign-off run ahead of the ECO.

@@ -350,11 +350,11 @@ were flushed on the final netlist of run 15 without a mismatch.
 Gate-level simulation
 ---------------------
 
-Release 1.1's netlist can be simulated with every flop starting unknown, as
-the kit's cell models start them. After rst_n and a burst no soft chip,
-flag, error or Doppler word is unknown (run 20). Release 1.0's netlist needs
-its flops started at 0, because its detector history has no reset or clear
-and the gates of the valid mask carry the unknown into the replay.
+The netlist can be simulated with every flop starting unknown, as the kit's
+cell models start them. After rst_n and a burst no soft chip, flag, error or
+Doppler word is unknown (run 25). Release 1.0's netlist needs its flops
+started at 0, because its detector history has no reset or clear and the
+gates of the valid mask carry the unknown into the replay.
 
 A burst found less than 268 samples into a run replays buffer words from
 before the run (interface specification, Soft chip port). After power-up
@@ -368,8 +368,7 @@ Views
 ``make views`` writes the views from the final database after ``make
 route``, each timing view in an openroad session of its own with one corner
 loaded: the flat database, that corner's Liberty, its extraction and the
-mode's constraints. Release 1.1's views are under build/flow/brx_history_clear,
-and release 1.0's under build/flow/brx.
+mode's constraints. They are under build/flow/brx.
 
 .. table:: Views
 
