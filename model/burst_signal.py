@@ -94,8 +94,8 @@ class Burst:
         return self.start + np.asarray(index, dtype=float) * self.chip_period
 
 
-def build_chips(rng, sync, gap_chips, data_chips):
-    lead = rng.choice([-1, 1], LEAD_CHIPS)
+def build_chips(rng, sync, gap_chips, data_chips, lead_chips=LEAD_CHIPS):
+    lead = rng.choice([-1, 1], lead_chips)
     gap = rng.choice([-1, 1], gap_chips)
 
     # Both segments must start in the same phase state, or the peaks differ by a multiple of a quarter

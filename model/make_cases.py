@@ -44,6 +44,7 @@ class CaseSpec:
     timing_phase: int = NOMINAL_PHASE
     timing_step: int = NOMINAL_STEP
     data_chips: int = None
+    lead_chips: int = burst_signal.LEAD_CHIPS
     tail: int = 128
     exact_peaks: bool = False
     restart: list = None
@@ -111,6 +112,22 @@ CASES = [
         BurstPlan(-100.0, idle=4),
         BurstPlan(40.0, idle=4),
     ], data_chips=4, tail=16),
+    CaseSpec("queue_fill", 21, None, 1, [
+        BurstPlan(35.0, idle=300),
+        BurstPlan(-70.0, idle=43),
+        BurstPlan(105.0, idle=53),
+        BurstPlan(-140.0, idle=35),
+        BurstPlan(10.0, idle=34, fraction=0.75),
+        BurstPlan(-45.0, idle=28),
+        BurstPlan(80.0, idle=39),
+        BurstPlan(-115.0, idle=41),
+        BurstPlan(150.0, idle=53),
+        BurstPlan(-20.0, idle=53),
+        BurstPlan(55.0, idle=52),
+        BurstPlan(-90.0, idle=50),
+        BurstPlan(125.0, idle=46),
+        BurstPlan(-5.0, idle=50),
+    ], data_chips=4, lead_chips=4, tail=646, exact_peaks=True),
     CaseSpec("early_burst", 20, 20.0, 240, [
         BurstPlan(-35.0, idle=1040),
     ], restart=[
@@ -139,10 +156,10 @@ def place_bursts(spec, rng):
     for plan in spec.bursts:
         gap = spec.gap_chips if plan.gap is None else plan.gap
         data_chips = spec.data_chips or max(16, spec.burst_chips - 120 - gap)
-        chips = burst_signal.build_chips(rng, burst_signal.SYNC_SEQUENCES[0], gap, data_chips)
+        chips = burst_signal.build_chips(rng, burst_signal.SYNC_SEQUENCES[0], gap, data_chips, spec.lead_chips)
         start = math.floor(cursor) + plan.idle + plan.fraction
         burst = burst_signal.Burst(0, 1e3 * plan.offset_khz, gap, data_chips, start, plan.ppm,
-                                   phase=rng.uniform(0.0, 2.0 * math.pi), chips=chips)
+                                   phase=rng.uniform(0.0, 2.0 * math.pi), chips=chips, sync_index=spec.lead_chips)
         bursts.append(burst)
         cursor = start + burst.length
     return bursts, int(math.ceil(cursor)) + spec.tail
@@ -204,7 +221,9 @@ def build_case(spec, rng=None):
     config = base_config(spec)
     bursts, length = place_bursts(spec, rng)
     sample_rate = burst_signal.SAMPLE_RATE[spec.clock_select]
-    signal = burst_signal.synthesize(length, bursts, sample_rate) + burst_signal.noise(length, spec.snr_db, rng)
+    signal = burst_signal.synthesize(length, bursts, sample_rate)
+    if spec.snr_db is not None:
+        signal += burst_signal.noise(length, spec.snr_db, rng)
     pulses = []
     spikes = []
     for burst, plan in zip(bursts, spec.bursts):
