@@ -1168,12 +1168,15 @@ module brx_tb;
     ready_rate = 128;
     run_case("workload_wb", 1);
     run_queue_depth();
+    run_queue_fill();
   endtask
 
-  // with rx_ready low from the start, the first two bursts fill the output
-  // queue, the third and fourth wait in the descriptor queue and the fifth
-  // finds it full. The two waiting ones must leave it in order, each with its
-  // own samples.
+  // With rx_ready low from the start, the first two bursts take sixteen of
+  // the 17 places in the output queue and port register, the third's replay
+  // holds after its first beat, and the fourth and fifth wait together in the
+  // descriptor queue. All five must leave in order, each with its own samples.
+  // The held replay falls 2,040 samples behind before a sixth burst could
+  // find the descriptor queue full, so no burst is dropped here.
   task automatic run_queue_depth();
     bit loaded;
     load_case("queue_depth", loaded);
@@ -1184,10 +1187,6 @@ module brx_tb;
       fail($sformatf("queue_depth needs five bursts, it has %0d", case_counts[3]));
       return;
     end
-
-    // the fifth burst is dropped, so the fourth ends the case
-    case_beat_count = burst_start(4);
-    case_counts[5] = case_expected[burst_start(3)][51:20];
     configure_case(1);
     ready_mode = READY_LOW;
     start_traffic(0);
@@ -1195,7 +1194,40 @@ module brx_tb;
     core_cycles(200);
     ready_mode = READY_RANDOM;
     wait_case_end("queue_depth");
-    check_case_counters(-1, 1, 0, "queue_depth");
+    check_case_counters(0, 0, 0, "queue_depth");
+    beat_mode = BEATS_NONE;
+  endtask
+
+  // Fourteen one-chip bursts with rx_ready low from the start. Each replay
+  // starts once the previous burst's chip has entered the output queue, so
+  // all fourteen beats wait in the queue and the port register when rx_ready
+  // rises, about 660 cycles after the last pair is accepted, and leave in
+  // fourteen consecutive cycles.
+  task automatic run_queue_fill();
+    bit loaded;
+    int first_cycle;
+    load_case("queue_fill", loaded);
+    if (!loaded) begin
+      return;
+    end
+    if (case_counts[3] != 32'd14 || case_beat_count != 14) begin
+      fail($sformatf("queue_fill needs fourteen one-beat bursts, it has %0d bursts and %0d beats",
+                     case_counts[3], case_beat_count));
+      return;
+    end
+    configure_case(1);
+    ready_mode = READY_LOW;
+    start_traffic(0);
+    wait (send_index >= send_count);
+    ready_mode = READY_HIGH;
+    wait_cycles_until_beats(1, 100, "queue_fill first beat");
+    first_cycle = core_cycle;
+    wait_case_end("queue_fill");
+    if (burst_first_cycle - first_cycle != case_beat_count - 1) begin
+      fail($sformatf("queue_fill: the %0d beats took %0d cycles after rx_ready rose, so not all of them were queued",
+                     case_beat_count, burst_first_cycle - first_cycle + 1));
+    end
+    check_case_counters(0, 0, 0, "queue_fill");
     beat_mode = BEATS_NONE;
   endtask
 
