@@ -7,6 +7,8 @@ module brx_tb;
   localparam int AXI_TIMEOUT = 400;
   localparam real SETTLE_NS = 1.0;
   localparam int DROP_OFFSET_MAX = 128;
+  localparam int DROP_PAIRS = 21;
+  localparam int HELD_PAIR = 17;
   localparam real PHASE_MIN = 6.0;
   localparam real PERIOD_TOLERANCE = 0.01;
 
@@ -138,9 +140,9 @@ module brx_tb;
   int          burst_chips_override;
 
   // comb pairs of the drop and expiry trials
-  logic [31:0] pair_doppler [5];
-  int          fifth_comb_index;
-  int          fifth_pair_end;
+  logic [31:0] pair_doppler [DROP_PAIRS];
+  int          last_comb_index;
+  int          last_pair_end;
 
   // what the windows and registers hold
   logic [31:0] table_written [256];
@@ -1882,9 +1884,12 @@ module brx_tb;
     burst_chips_override = -1;
   endtask
 
-  // five comb pairs of one chip, sent with rx_ready low: the first two wait at
-  // the output, the third and fourth wait in the descriptor queue until their
-  // samples are overwritten, and the fifth finds the queue full
+  // Comb pairs of one chip, sent with rx_ready low. The first 17 fill the
+  // output queue and the port register, and the replay of the next one holds
+  // until it falls 2,040 samples behind. That ends it with an error beat,
+  // which waits for room, and restarts the core. The two pairs after the
+  // restart wait in the descriptor queue until their samples are overwritten,
+  // and the last pair finds the queue full.
   task automatic build_drop_case();
     int position;
     int spacing;
@@ -1899,35 +1904,44 @@ module brx_tb;
       case_samples[sample] = 24'h0;
     end
     position = 20;
-    for (int pair = 0; pair < 5; pair++) begin
-      spacing = 255 + pair;
+    for (int pair = 0; pair < DROP_PAIRS; pair++) begin
+      spacing = 253 + pair % 11;
       for (int tap = 0; tap < 64; tap++) begin
         case_samples[position + 4 * tap] = {12'hD00, 12'h500};
         case_samples[position + spacing + 4 * tap] = {12'hB00, 12'hD00};
       end
       pair_doppler[pair] = doppler_word(second_re * first_re + second_im * first_im,
                                         second_im * first_re - second_re * first_im, spacing);
-      fifth_comb_index = position + spacing;
-      fifth_pair_end = position + spacing + 253;
+      last_comb_index = position + spacing;
+      last_pair_end = position + spacing + 253;
 
-      // the fourth pair's samples are 2,100 old when the fifth arrives
-      position += pair == 3 ? 2100 : 600;
+      // the core has restarted some 500 samples before the pair after the
+      // held one, and the pair before the last is 2,100 samples old when the
+      // last arrives
+      if (pair == HELD_PAIR) begin
+        position += 2640;
+      end else if (pair == DROP_PAIRS - 2) begin
+        position += 2100;
+      end else begin
+        position += 600;
+      end
     end
-    case_sample_count = fifth_pair_end + 200;
-    for (int pair = 0; pair < 5; pair++) begin
-      case_expected[pair] = {pair == 2 || pair == 3, 3'b011, pair_doppler[pair], 20'h0};
+    case_sample_count = last_pair_end + 200;
+    for (int pair = 0; pair < DROP_PAIRS; pair++) begin
+      case_expected[pair] = {pair >= HELD_PAIR && pair < DROP_PAIRS - 1, 3'b011, pair_doppler[pair], 20'h0};
       expected_mask[pair] = {56{1'b1}};
     end
-    case_beat_count = 5;
+    case_beat_count = DROP_PAIRS;
     case_name = "drop and expiry";
   endtask
 
-  // Raising rx_ready lets the third pair expire. The later rx_ready rises, the
-  // later the expiry, and from some offset on the fifth pair comes while the
-  // queue is still full and is dropped.
+  // Raising rx_ready drains the queue, which lets the held replay's error beat
+  // in and the first waiting pair expire. The later rx_ready rises, the later
+  // the expiry, and from some offset on the last pair comes while the
+  // descriptor queue is still full and is dropped.
   task automatic drop_beside_expiry(input int offset, input bit parity, output bit dropped);
     string what;
-    what = $sformatf("rx_ready %0d cycles after the fifth pair, aclk on cycle parity %0d", offset, parity);
+    what = $sformatf("rx_ready %0d cycles after the last pair, aclk on cycle parity %0d", offset, parity);
     reg_write(ADDR_CTRL, 32'h0);
     wait_status(32'h0, 100, what);
     reg_write(ADDR_THRESHOLD, 32'(full_magnitude(0, test_phase(0), 1280, -768)));
@@ -1942,30 +1956,36 @@ module brx_tb;
 
     ready_mode = READY_LOW;
     start_traffic(0);
-    wait (send_index > fifth_comb_index);
+    wait (send_index > last_comb_index);
     align_aclk((core_cycle + int'(parity)) % 2 == 1);
-    wait (send_index >= fifth_pair_end);
+    wait (send_index >= last_pair_end);
     @(core_tick);
     core_cycles(offset);
+    if (expect_index != 0) begin
+      fail($sformatf("%s: %0d beats taken with rx_ready low", what, expect_index));
+    end
     ready_mode = READY_HIGH;
     wait (send_index >= send_count);
     core_cycles(400);
     report_mismatches();
     beat_mode = BEATS_NONE;
 
-    // the fifth pair is either dropped or replayed after the fourth expires
-    dropped = expect_index == 4;
-    if (expect_index != 4 && expect_index != 5) begin
-      fail($sformatf("%s: %0d beats, expected 4 or 5", what, expect_index));
+    // the last pair is either dropped or replayed after the one before it expires
+    dropped = expect_index == DROP_PAIRS - 1;
+    if (expect_index != DROP_PAIRS - 1 && expect_index != DROP_PAIRS) begin
+      fail($sformatf("%s: %0d beats, expected %0d or %0d", what, expect_index, DROP_PAIRS - 1, DROP_PAIRS));
     end
-    reg_expect(ADDR_OVERFLOW_COUNT, base_overflows + (dropped ? 3 : 2), 32'hFFFF_FFFF, {what, ": OVERFLOW_COUNT"});
-    reg_expect(ADDR_BURST_COUNT, base_bursts + (dropped ? 2 : 3), 32'hFFFF_FFFF, {what, ": BURST_COUNT"});
+    reg_expect(ADDR_OVERFLOW_COUNT, base_overflows + (dropped ? 4 : 3), 32'hFFFF_FFFF, {what, ": OVERFLOW_COUNT"});
+    reg_expect(ADDR_BURST_COUNT, base_bursts + 32'(dropped ? HELD_PAIR : HELD_PAIR + 1), 32'hFFFF_FFFF,
+               {what, ": BURST_COUNT"});
     reg_expect(ADDR_FALSE_ALARM_COUNT, base_false_alarms, 32'hFFFF_FFFF, {what, ": FALSE_ALARM_COUNT"});
-    reg_expect(ADDR_LAST_DOPPLER, pair_doppler[dropped ? 1 : 4], 32'hFFFF_FFFF, {what, ": LAST_DOPPLER"});
+    reg_expect(ADDR_ABORT_COUNT, base_aborts, 32'hFFFF_FFFF, {what, ": ABORT_COUNT"});
+    reg_expect(ADDR_LAST_DOPPLER, pair_doppler[dropped ? HELD_PAIR - 1 : DROP_PAIRS - 1], 32'hFFFF_FFFF,
+               {what, ": LAST_DOPPLER"});
     reg_expect(ADDR_IRQ_STATUS, IRQ_BURST_DONE | IRQ_OVERFLOW, 32'hFFFF_FFFF, {what, ": IRQ_STATUS"});
   endtask
 
-  // The first offset at which the fifth pair is dropped puts the drop one cycle
+  // The first offset at which the last pair is dropped puts the drop one cycle
   // ahead of the expiry. Both overflows must be counted with aclk on either
   // side of the pair of cycles, so that offset is run on both parities.
   task automatic run_drop_and_expiry();
@@ -1980,12 +2000,12 @@ module brx_tb;
     dropped_at = DROP_OFFSET_MAX;
     drop_beside_expiry(queued_at, 0, dropped);
     if (dropped) begin
-      fail("drop and expiry: the fifth pair is dropped even when rx_ready rises with its last sample");
+      fail("drop and expiry: the last pair is dropped even when rx_ready rises with its last sample");
       return;
     end
     drop_beside_expiry(dropped_at, 1, dropped);
     if (!dropped) begin
-      fail($sformatf("drop and expiry: the fifth pair is still queued with rx_ready %0d cycles late", dropped_at));
+      fail($sformatf("drop and expiry: the last pair is still queued with rx_ready %0d cycles late", dropped_at));
       return;
     end
     dropped_parity = 1;
@@ -2001,12 +2021,12 @@ module brx_tb;
         queued_at = middle;
       end
     end
-    note($sformatf("drop and expiry: the fifth pair is dropped from an offset of %0d cycles", dropped_at));
+    note($sformatf("drop and expiry: the last pair is dropped from an offset of %0d cycles", dropped_at));
 
     // the same offset with aclk on the other parity
     drop_beside_expiry(dropped_at, !dropped_parity, dropped);
     if (!dropped) begin
-      fail($sformatf("drop and expiry: the fifth pair is queued at an offset of %0d cycles with aclk moved", dropped_at));
+      fail($sformatf("drop and expiry: the last pair is queued at an offset of %0d cycles with aclk moved", dropped_at));
     end
   endtask
 
