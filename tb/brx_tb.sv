@@ -208,6 +208,7 @@ module brx_tb;
   real         window_from;
   real         window_period;
   bit          window_left;
+  realtime     window_change_time;
   int          window_before;
   int          window_other;
   int          window_matched;
@@ -456,6 +457,9 @@ module brx_tb;
       window_before++;
       return;
     end
+    if (!window_left) begin
+      window_change_time = now;
+    end
     window_left = 1;
     if (!period_is(period, window_period) && (period_is(period, period_wb) || period_is(period, period_nb))) begin
       window_other++;
@@ -480,6 +484,7 @@ module brx_tb;
     window_from = from;
     window_period = period;
     window_left = 0;
+    window_change_time = 0.0;
     window_before = 0;
     window_other = 0;
     window_matched = 0;
@@ -1349,11 +1354,15 @@ module brx_tb;
     bit loaded;
     int response;
     int stop_beat;
+    realtime reset_time;
     logic [31:0] data;
 
-    // block reset in mid-burst, in narrowband so that the clock select
+    // Block reset in mid-burst, in narrowband so that the clock select
     // must return to wideband. clk_core_out must move to clk_wb with no
-    // phase below PHASE_MIN, for neighbours that share the reset.
+    // phase below PHASE_MIN, for neighbours that share the reset. The reset
+    // stops clk_nb at its falling edge as a switch does, so clk_nb periods
+    // may come first, and the switch must complete within eight clk_nb
+    // cycles of rst_n falling.
     ready_mode = READY_HIGH;
     load_case("narrowband", loaded);
     if (!loaded) begin
@@ -1369,11 +1378,12 @@ module brx_tb;
     @(posedge clk_core_out);
     #(period_nb / 4.0);
     check_clock_window("in narrowband before rst_n", 100, 0, 0.0);
-    clock_window(0.0, period_wb);
+    clock_window(period_nb, period_wb);
     reset_window = 1;
     valid_cycles_in_reset = 0;
     gain_hold_in_reset = 0;
     rst_n = 1'b0;
+    reset_time = $realtime;
     core_cycles(2);
     beat_mode = BEATS_NONE;
     valid_cycles_in_reset = 0;
@@ -1396,6 +1406,12 @@ module brx_tb;
     // release, and access in the first aclk cycle after
     send_enable = 0;
     @(negedge aclk);
+    note($sformatf("clk_core_out during rst_n: first clk_wb edge %0.3f ns after rst_n fell",
+                   window_change_time - reset_time));
+    if (window_change_time < reset_time || window_change_time - reset_time > 8.0 * period_nb) begin
+      fail($sformatf("clk_core_out during rst_n: switch to clk_wb completed %0.3f ns after rst_n fell, limit %0.3f ns",
+                     window_change_time - reset_time, 8.0 * period_nb));
+    end
     check_clock_window("during rst_n", 10, 1, 8.0 * period_nb);
     clock_window(0.0, period_wb);
     rst_n = 1'b1;
