@@ -1230,9 +1230,9 @@ module brx_tb;
     wait_cycles_until_beats(1, 100, "queue_fill first beat");
     first_cycle = core_cycle;
     wait_case_end("queue_fill");
-    if (burst_first_cycle - first_cycle != case_beat_count - 1) begin
-      fail($sformatf("queue_fill: the %0d beats took %0d cycles after rx_ready rose, so not all of them were queued",
-                     case_beat_count, burst_first_cycle - first_cycle + 1));
+    if (expect_index != case_beat_count || burst_first_cycle - first_cycle != case_beat_count - 1) begin
+      fail($sformatf("queue_fill: %0d beats in %0d cycles after rx_ready rose, expected %0d in consecutive cycles",
+                     expect_index, burst_first_cycle - first_cycle + 1, case_beat_count));
     end
     check_case_counters(0, 0, 0, "queue_fill");
     beat_mode = BEATS_NONE;
