@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# clock mux switch under traffic: shortest phase at the mux output and at clk_core_out, and
-# switch time
+# clock mux switch and rst_n under traffic: shortest phase at the mux output and at
+# clk_core_out, switch time, and the edges at which the gate enables change
 set -euo pipefail
 trap 'echo "MODESWITCH FAIL"' ERR
 netlist="${NETLIST:-}"
@@ -8,8 +8,8 @@ sdf="${SDF:-}"
 sim="${SIM:-build/sim}"
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-# Each bound is about twelve times the longest run time measured on the
-# release 1.0 netlist (or the rtl), and at least 90 s, because one release
+# Each bound is about twelve times the longest run time measured on a
+# netlist of the block (or the rtl), and at least 90 s, because one release
 # build on a slower machine took over four times as long as here on the
 # Doppler cases. TIMEOUT_PERCENT scales every bound (100 by default).
 percent="${TIMEOUT_PERCENT:-100}"
@@ -41,7 +41,7 @@ if [ -z "$netlist" ]; then
   iverilog -g2012 -o $out/sim -DFUNCTIONAL -DUNIT_DELAY=#0 -I tests/sim \
     -s mode_switch_tb tests/sim/mode_switch_tb.v $out/brx_rtl.v tb/models/*.v \
     $cells/primitives.v $cells/sky130_fd_sc_hd.v 2> $out/iverilog.log || { cat $out/iverilog.log; false; }
-  simulate 90 "$@"  # measured under 1 s
+  simulate 90 +case=tests/cases/narrowband "$@"  # measured 6 s
   grep -q '^MODESWITCH PASS' $out/sim.log || exit 1
   exit 0
 fi
@@ -210,9 +210,9 @@ iverilog -g2012 -o $out/sim "${defines[@]}" -I tests/sim -s mode_switch_tb tests
   2> $out/iverilog.log || { grep -v 'warning:' $out/iverilog.log; false; }
 plusargs=()
 [ -z "$sdf" ] || plusargs=("+sdf=$out/cone.sdf")
-bound=180  # measured 12 s
-[ -z "$sdf" ] || bound=360  # measured 15 to 26 s at ss, tt and ff
-simulate $bound "${plusargs[@]}" "$@"
+bound=480  # measured 38 s on the synthesized netlist
+[ -z "$sdf" ] || bound=1400  # measured 89 to 114 s at ss, tt and ff with the clock tree stage's delays
+simulate $bound +case=tests/cases/narrowband "${plusargs[@]}" "$@"
 if grep -q 'SDF ERROR' $out/sim.log; then
   echo "error: annotation incomplete"
   exit 1
