@@ -11,6 +11,7 @@ module brx_tb;
   localparam int HELD_PAIR = 17;
   localparam real PHASE_MIN = 6.0;
   localparam real PERIOD_TOLERANCE = 0.01;
+  localparam real SCAN_START = 2.9;
 
   // register map
   localparam logic [12:0] ADDR_ID = 13'h000;
@@ -332,7 +333,7 @@ module brx_tb;
   endtask
 
   task automatic run_scan_clock();
-    #(2.9);
+    #(SCAN_START);
     forever begin
       #(period_scan / 2.0);
       if (test_mode && !scan_clk) begin
@@ -1462,7 +1463,14 @@ module brx_tb;
     reset_time = $realtime;
     aclk_cycles(4);
     wait (wb_period_time > reset_time);
+
+    // test_mode rises at a falling edge of clk_wb, and the first rise of
+    // scan_clk ends that low phase of clk_core_out, so the edge is taken at
+    // least PHASE_MIN ahead of it
     @(negedge clk_wb);
+    while (next_scan_toggle() - $realtime < PHASE_MIN + 1.0) begin
+      @(negedge clk_wb);
+    end
     test_mode = 1'b1;
     scan_output_changes = 0;
     repeat (4) @(negedge scan_clk);
@@ -1477,6 +1485,12 @@ module brx_tb;
       fail($sformatf("test mode: only %0d output changes, too few to judge the clock", scan_output_changes));
     end
   endtask
+
+  function automatic realtime next_scan_toggle();
+    real half;
+    half = period_scan / 2.0;
+    return SCAN_START + half * ($floor(($realtime - SCAN_START) / half) + 1.0);
+  endfunction
 
   // the write must end with SLVERR within a fixed time, whatever the core did
   task automatic window_write_under_reset();
