@@ -161,14 +161,14 @@ module mode_switch_tb;
     end
   endtask
 
-  // rst_n falls lead ns before a rising edge of clk_nb at its pin, and is
+  // rst_n falls ahead ns before a rising edge of clk_nb at its pin, and is
   // held for 400 ns, long enough for the hand-over with clk_nb stopped
-  task reset_at(input real lead);
+  task reset_at(input real ahead);
     begin
       resetting = 1;
       if (nb_running) begin
         @(posedge clk_nb);
-        #(nb_period - lead);
+        #(nb_period - ahead);
       end
       reset_time = $realtime;
       reset_switching = 1;
@@ -195,12 +195,12 @@ module mode_switch_tb;
     end
   endtask
 
-  task reset_in_narrowband(input real lead);
+  task reset_in_narrowband(input real ahead);
     begin
       write_ctrl(32'h3);
       expect_running(1);
       #500;
-      reset_at(lead);
+      reset_at(ahead);
     end
   endtask
 
@@ -234,7 +234,7 @@ module mode_switch_tb;
   endtask
 
   // the narrowband case, with a burst replayed when rst_n falls
-  task reset_in_burst(input real lead);
+  task reset_in_burst(input real ahead);
     begin
       write_ctrl(32'h0);
       status = 32'h1;
@@ -256,7 +256,7 @@ module mode_switch_tb;
         $display("error: no burst replayed when rst_n falls");
         errors = errors + 1;
       end
-      reset_at(lead);
+      reset_at(ahead);
       sending = 0;
     end
   endtask
