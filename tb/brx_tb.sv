@@ -7,8 +7,11 @@ module brx_tb;
   localparam int AXI_TIMEOUT = 400;
   localparam real SETTLE_NS = 1.0;
   localparam int DROP_OFFSET_MAX = 128;
+  localparam int DROP_PAIRS = 21;
+  localparam int HELD_PAIR = 17;
   localparam real PHASE_MIN = 6.0;
   localparam real PERIOD_TOLERANCE = 0.01;
+  localparam real SCAN_START = 2.9;
 
   // register map
   localparam logic [12:0] ADDR_ID = 13'h000;
@@ -138,9 +141,9 @@ module brx_tb;
   int          burst_chips_override;
 
   // comb pairs of the drop and expiry trials
-  logic [31:0] pair_doppler [5];
-  int          fifth_comb_index;
-  int          fifth_pair_end;
+  logic [31:0] pair_doppler [DROP_PAIRS];
+  int          last_comb_index;
+  int          last_pair_end;
 
   // what the windows and registers hold
   logic [31:0] table_written [256];
@@ -206,6 +209,7 @@ module brx_tb;
   real         window_from;
   real         window_period;
   bit          window_left;
+  realtime     window_change_time;
   int          window_before;
   int          window_other;
   int          window_matched;
@@ -329,7 +333,7 @@ module brx_tb;
   endtask
 
   task automatic run_scan_clock();
-    #(2.9);
+    #(SCAN_START);
     forever begin
       #(period_scan / 2.0);
       if (test_mode && !scan_clk) begin
@@ -454,6 +458,9 @@ module brx_tb;
       window_before++;
       return;
     end
+    if (!window_left) begin
+      window_change_time = now;
+    end
     window_left = 1;
     if (!period_is(period, window_period) && (period_is(period, period_wb) || period_is(period, period_nb))) begin
       window_other++;
@@ -478,6 +485,7 @@ module brx_tb;
     window_from = from;
     window_period = period;
     window_left = 0;
+    window_change_time = 0.0;
     window_before = 0;
     window_other = 0;
     window_matched = 0;
@@ -1168,12 +1176,15 @@ module brx_tb;
     ready_rate = 128;
     run_case("workload_wb", 1);
     run_queue_depth();
+    run_queue_fill();
   endtask
 
-  // with rx_ready low from the start, the first two bursts fill the output
-  // queue, the third and fourth wait in the descriptor queue and the fifth
-  // finds it full. The two waiting ones must leave it in order, each with its
-  // own samples.
+  // With rx_ready low from the start, the first two bursts take sixteen of
+  // the 17 places in the output queue and port register, the third's replay
+  // holds after its first beat, and the fourth and fifth wait together in the
+  // descriptor queue. All five must leave in order, each with its own samples.
+  // The held replay falls 2,040 samples behind before a sixth burst could
+  // find the descriptor queue full, so no burst is dropped here.
   task automatic run_queue_depth();
     bit loaded;
     load_case("queue_depth", loaded);
@@ -1184,10 +1195,6 @@ module brx_tb;
       fail($sformatf("queue_depth needs five bursts, it has %0d", case_counts[3]));
       return;
     end
-
-    // the fifth burst is dropped, so the fourth ends the case
-    case_beat_count = burst_start(4);
-    case_counts[5] = case_expected[burst_start(3)][51:20];
     configure_case(1);
     ready_mode = READY_LOW;
     start_traffic(0);
@@ -1195,7 +1202,40 @@ module brx_tb;
     core_cycles(200);
     ready_mode = READY_RANDOM;
     wait_case_end("queue_depth");
-    check_case_counters(-1, 1, 0, "queue_depth");
+    check_case_counters(0, 0, 0, "queue_depth");
+    beat_mode = BEATS_NONE;
+  endtask
+
+  // Fourteen one-chip bursts with rx_ready low from the start. Each replay
+  // starts once the previous burst's chip has entered the output queue, so
+  // all fourteen beats wait in the queue and the port register when rx_ready
+  // rises, about 660 cycles after the last pair is accepted, and leave in
+  // fourteen consecutive cycles.
+  task automatic run_queue_fill();
+    bit loaded;
+    int first_cycle;
+    load_case("queue_fill", loaded);
+    if (!loaded) begin
+      return;
+    end
+    if (case_counts[3] != 32'd14 || case_beat_count != 14) begin
+      fail($sformatf("queue_fill needs fourteen one-beat bursts, it has %0d bursts and %0d beats",
+                     case_counts[3], case_beat_count));
+      return;
+    end
+    configure_case(1);
+    ready_mode = READY_LOW;
+    start_traffic(0);
+    wait (send_index >= send_count);
+    ready_mode = READY_HIGH;
+    wait_cycles_until_beats(1, 100, "queue_fill first beat");
+    first_cycle = core_cycle;
+    wait_case_end("queue_fill");
+    if (expect_index != case_beat_count || burst_first_cycle - first_cycle != case_beat_count - 1) begin
+      fail($sformatf("queue_fill: %0d beats in %0d cycles after rx_ready rose, expected %0d in consecutive cycles",
+                     expect_index, burst_first_cycle - first_cycle + 1, case_beat_count));
+    end
+    check_case_counters(0, 0, 0, "queue_fill");
     beat_mode = BEATS_NONE;
   endtask
 
@@ -1315,11 +1355,15 @@ module brx_tb;
     bit loaded;
     int response;
     int stop_beat;
+    realtime reset_time;
     logic [31:0] data;
 
-    // block reset in mid-burst, in narrowband so that the clock select
+    // Block reset in mid-burst, in narrowband so that the clock select
     // must return to wideband. clk_core_out must move to clk_wb with no
-    // phase below PHASE_MIN, for neighbours that share the reset.
+    // phase below PHASE_MIN, for neighbours that share the reset. The reset
+    // stops clk_nb at its falling edge as a switch does, so clk_nb periods
+    // may come first, and the switch must complete within eight clk_nb
+    // cycles of rst_n falling.
     ready_mode = READY_HIGH;
     load_case("narrowband", loaded);
     if (!loaded) begin
@@ -1335,11 +1379,12 @@ module brx_tb;
     @(posedge clk_core_out);
     #(period_nb / 4.0);
     check_clock_window("in narrowband before rst_n", 100, 0, 0.0);
-    clock_window(0.0, period_wb);
+    clock_window(period_nb, period_wb);
     reset_window = 1;
     valid_cycles_in_reset = 0;
     gain_hold_in_reset = 0;
     rst_n = 1'b0;
+    reset_time = $realtime;
     core_cycles(2);
     beat_mode = BEATS_NONE;
     valid_cycles_in_reset = 0;
@@ -1362,6 +1407,12 @@ module brx_tb;
     // release, and access in the first aclk cycle after
     send_enable = 0;
     @(negedge aclk);
+    note($sformatf("clk_core_out during rst_n: first clk_wb edge %0.3f ns after rst_n fell",
+                   window_change_time - reset_time));
+    if (window_change_time < reset_time || window_change_time - reset_time > 8.0 * period_nb) begin
+      fail($sformatf("clk_core_out during rst_n: switch to clk_wb completed %0.3f ns after rst_n fell, limit %0.3f ns",
+                     window_change_time - reset_time, 8.0 * period_nb));
+    end
     check_clock_window("during rst_n", 10, 1, 8.0 * period_nb);
     clock_window(0.0, period_wb);
     rst_n = 1'b1;
@@ -1412,7 +1463,14 @@ module brx_tb;
     reset_time = $realtime;
     aclk_cycles(4);
     wait (wb_period_time > reset_time);
+
+    // test_mode rises at a falling edge of clk_wb, and the first rise of
+    // scan_clk ends that low phase of clk_core_out, so the edge is taken at
+    // least PHASE_MIN ahead of it
     @(negedge clk_wb);
+    while (next_scan_toggle() - $realtime < PHASE_MIN + 1.0) begin
+      @(negedge clk_wb);
+    end
     test_mode = 1'b1;
     scan_output_changes = 0;
     repeat (4) @(negedge scan_clk);
@@ -1427,6 +1485,12 @@ module brx_tb;
       fail($sformatf("test mode: only %0d output changes, too few to judge the clock", scan_output_changes));
     end
   endtask
+
+  function automatic realtime next_scan_toggle();
+    real half;
+    half = period_scan / 2.0;
+    return SCAN_START + half * ($floor(($realtime - SCAN_START) / half) + 1.0);
+  endfunction
 
   // the write must end with SLVERR within a fixed time, whatever the core did
   task automatic window_write_under_reset();
@@ -1850,9 +1914,12 @@ module brx_tb;
     burst_chips_override = -1;
   endtask
 
-  // five comb pairs of one chip, sent with rx_ready low: the first two wait at
-  // the output, the third and fourth wait in the descriptor queue until their
-  // samples are overwritten, and the fifth finds the queue full
+  // Comb pairs of one chip, sent with rx_ready low. The first 17 fill the
+  // output queue and the port register, and the replay of the next one holds
+  // until it falls 2,040 samples behind. That ends it with an error beat,
+  // which waits for room, and restarts the core. The two pairs after the
+  // restart wait in the descriptor queue until their samples are overwritten,
+  // and the last pair finds the queue full.
   task automatic build_drop_case();
     int position;
     int spacing;
@@ -1867,35 +1934,44 @@ module brx_tb;
       case_samples[sample] = 24'h0;
     end
     position = 20;
-    for (int pair = 0; pair < 5; pair++) begin
-      spacing = 255 + pair;
+    for (int pair = 0; pair < DROP_PAIRS; pair++) begin
+      spacing = 253 + pair % 11;
       for (int tap = 0; tap < 64; tap++) begin
         case_samples[position + 4 * tap] = {12'hD00, 12'h500};
         case_samples[position + spacing + 4 * tap] = {12'hB00, 12'hD00};
       end
       pair_doppler[pair] = doppler_word(second_re * first_re + second_im * first_im,
                                         second_im * first_re - second_re * first_im, spacing);
-      fifth_comb_index = position + spacing;
-      fifth_pair_end = position + spacing + 253;
+      last_comb_index = position + spacing;
+      last_pair_end = position + spacing + 253;
 
-      // the fourth pair's samples are 2,100 old when the fifth arrives
-      position += pair == 3 ? 2100 : 600;
+      // the core has restarted some 500 samples before the pair after the
+      // held one, and the pair before the last is 2,100 samples old when the
+      // last arrives
+      if (pair == HELD_PAIR) begin
+        position += 2640;
+      end else if (pair == DROP_PAIRS - 2) begin
+        position += 2100;
+      end else begin
+        position += 600;
+      end
     end
-    case_sample_count = fifth_pair_end + 200;
-    for (int pair = 0; pair < 5; pair++) begin
-      case_expected[pair] = {pair == 2 || pair == 3, 3'b011, pair_doppler[pair], 20'h0};
+    case_sample_count = last_pair_end + 200;
+    for (int pair = 0; pair < DROP_PAIRS; pair++) begin
+      case_expected[pair] = {pair >= HELD_PAIR && pair < DROP_PAIRS - 1, 3'b011, pair_doppler[pair], 20'h0};
       expected_mask[pair] = {56{1'b1}};
     end
-    case_beat_count = 5;
+    case_beat_count = DROP_PAIRS;
     case_name = "drop and expiry";
   endtask
 
-  // Raising rx_ready lets the third pair expire. The later rx_ready rises, the
-  // later the expiry, and from some offset on the fifth pair comes while the
-  // queue is still full and is dropped.
+  // Raising rx_ready drains the queue, which lets the held replay's error beat
+  // in and the first waiting pair expire. The later rx_ready rises, the later
+  // the expiry, and from some offset on the last pair comes while the
+  // descriptor queue is still full and is dropped.
   task automatic drop_beside_expiry(input int offset, input bit parity, output bit dropped);
     string what;
-    what = $sformatf("rx_ready %0d cycles after the fifth pair, aclk on cycle parity %0d", offset, parity);
+    what = $sformatf("rx_ready %0d cycles after the last pair, aclk on cycle parity %0d", offset, parity);
     reg_write(ADDR_CTRL, 32'h0);
     wait_status(32'h0, 100, what);
     reg_write(ADDR_THRESHOLD, 32'(full_magnitude(0, test_phase(0), 1280, -768)));
@@ -1910,30 +1986,36 @@ module brx_tb;
 
     ready_mode = READY_LOW;
     start_traffic(0);
-    wait (send_index > fifth_comb_index);
+    wait (send_index > last_comb_index);
     align_aclk((core_cycle + int'(parity)) % 2 == 1);
-    wait (send_index >= fifth_pair_end);
+    wait (send_index >= last_pair_end);
     @(core_tick);
     core_cycles(offset);
+    if (expect_index != 0) begin
+      fail($sformatf("%s: %0d beats taken with rx_ready low", what, expect_index));
+    end
     ready_mode = READY_HIGH;
     wait (send_index >= send_count);
     core_cycles(400);
     report_mismatches();
     beat_mode = BEATS_NONE;
 
-    // the fifth pair is either dropped or replayed after the fourth expires
-    dropped = expect_index == 4;
-    if (expect_index != 4 && expect_index != 5) begin
-      fail($sformatf("%s: %0d beats, expected 4 or 5", what, expect_index));
+    // the last pair is either dropped or replayed after the one before it expires
+    dropped = expect_index == DROP_PAIRS - 1;
+    if (expect_index != DROP_PAIRS - 1 && expect_index != DROP_PAIRS) begin
+      fail($sformatf("%s: %0d beats, expected %0d or %0d", what, expect_index, DROP_PAIRS - 1, DROP_PAIRS));
     end
-    reg_expect(ADDR_OVERFLOW_COUNT, base_overflows + (dropped ? 3 : 2), 32'hFFFF_FFFF, {what, ": OVERFLOW_COUNT"});
-    reg_expect(ADDR_BURST_COUNT, base_bursts + (dropped ? 2 : 3), 32'hFFFF_FFFF, {what, ": BURST_COUNT"});
+    reg_expect(ADDR_OVERFLOW_COUNT, base_overflows + (dropped ? 4 : 3), 32'hFFFF_FFFF, {what, ": OVERFLOW_COUNT"});
+    reg_expect(ADDR_BURST_COUNT, base_bursts + 32'(dropped ? HELD_PAIR : HELD_PAIR + 1), 32'hFFFF_FFFF,
+               {what, ": BURST_COUNT"});
     reg_expect(ADDR_FALSE_ALARM_COUNT, base_false_alarms, 32'hFFFF_FFFF, {what, ": FALSE_ALARM_COUNT"});
-    reg_expect(ADDR_LAST_DOPPLER, pair_doppler[dropped ? 1 : 4], 32'hFFFF_FFFF, {what, ": LAST_DOPPLER"});
+    reg_expect(ADDR_ABORT_COUNT, base_aborts, 32'hFFFF_FFFF, {what, ": ABORT_COUNT"});
+    reg_expect(ADDR_LAST_DOPPLER, pair_doppler[dropped ? HELD_PAIR - 1 : DROP_PAIRS - 1], 32'hFFFF_FFFF,
+               {what, ": LAST_DOPPLER"});
     reg_expect(ADDR_IRQ_STATUS, IRQ_BURST_DONE | IRQ_OVERFLOW, 32'hFFFF_FFFF, {what, ": IRQ_STATUS"});
   endtask
 
-  // The first offset at which the fifth pair is dropped puts the drop one cycle
+  // The first offset at which the last pair is dropped puts the drop one cycle
   // ahead of the expiry. Both overflows must be counted with aclk on either
   // side of the pair of cycles, so that offset is run on both parities.
   task automatic run_drop_and_expiry();
@@ -1948,12 +2030,12 @@ module brx_tb;
     dropped_at = DROP_OFFSET_MAX;
     drop_beside_expiry(queued_at, 0, dropped);
     if (dropped) begin
-      fail("drop and expiry: the fifth pair is dropped even when rx_ready rises with its last sample");
+      fail("drop and expiry: the last pair is dropped even when rx_ready rises with its last sample");
       return;
     end
     drop_beside_expiry(dropped_at, 1, dropped);
     if (!dropped) begin
-      fail($sformatf("drop and expiry: the fifth pair is still queued with rx_ready %0d cycles late", dropped_at));
+      fail($sformatf("drop and expiry: the last pair is still queued with rx_ready %0d cycles late", dropped_at));
       return;
     end
     dropped_parity = 1;
@@ -1969,12 +2051,12 @@ module brx_tb;
         queued_at = middle;
       end
     end
-    note($sformatf("drop and expiry: the fifth pair is dropped from an offset of %0d cycles", dropped_at));
+    note($sformatf("drop and expiry: the last pair is dropped from an offset of %0d cycles", dropped_at));
 
     // the same offset with aclk on the other parity
     drop_beside_expiry(dropped_at, !dropped_parity, dropped);
     if (!dropped) begin
-      fail($sformatf("drop and expiry: the fifth pair is queued at an offset of %0d cycles with aclk moved", dropped_at));
+      fail($sformatf("drop and expiry: the last pair is queued at an offset of %0d cycles with aclk moved", dropped_at));
     end
   endtask
 
