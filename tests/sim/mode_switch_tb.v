@@ -310,7 +310,8 @@ module mode_switch_tb;
     expect_stopped;
     reset_at(0.0);
 
-    // clk_nb stops while it drives clk_core, its gate enabled
+    // clk_nb stops while it drives clk_core, its gate enabled; its enable
+    // takes rst_n only at a falling edge, so clk_nb runs again for the reset
     nb_running = 1;
     #500;
     write_ctrl(32'h3);
@@ -318,8 +319,8 @@ module mode_switch_tb;
     #500;
     nb_running = 0;
     expect_stopped;
-    reset_at(0.0);
     nb_running = 1;
+    reset_at(0.0);
     #1000;
     $display("mux output: shortest high %0.3f ns, low %0.3f ns, %0d edges", root_phases.min_high,
              root_phases.min_low, root_phases.edges);
