@@ -82,7 +82,7 @@
       "+test=reset_axi",
       "+test=mode_switch",
       "+test=axi",
-      "+test=overflow +watchdog_us=4000",
+      "+test=overflow +watchdog_us=2000",
       "+test=spacing"
     ]
   },
