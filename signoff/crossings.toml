@@ -38,6 +38,11 @@ scheme = "synchroniser"
 from = ["u_clock_mux.u_claim_sync.d_reg"]
 reason = "The wideband claim is a falling-edge clk_wb flop. The narrowband side takes it through a two-flop brx_sync before it sets the clk_nb gate enable."
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.nb_enable_reg"]
+reason = "The narrowband gate enable is a falling-edge clk_nb flop. The wideband side takes it through the two-flop brx_sync u_nb_enable_sync before it starts clk_wb, and clk_core takes it for STATUS.CLOCK_ACTIVE through u_active_sync."
+
 # configuration shadows
 [[crossing]]
 scheme = "qualified"
