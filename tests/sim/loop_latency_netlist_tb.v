@@ -7,11 +7,20 @@ module loop_latency_netlist_tb;
 
 `include "brx_bench.vh"
 
-  // clk_nb stays low, so that both instances see the same clock edges from
-  // reset on, and the mux never leaves clk_wb. The 100 fs step keeps the
-  // half periods exact, so that LEAD cycles of delay land on the same edge.
+  // clk_nb runs four cycles while both instances are in reset, so that the
+  // narrowband gate enable takes the reset at a falling edge, and then stays
+  // low, so that both see the same clock edges from reset on and the mux
+  // never leaves clk_wb. The 100 fs step keeps the half periods exact, so
+  // that LEAD cycles of delay land on the same edge.
   initial run_clock_wb;
   initial run_aclk;
+  initial begin
+    #3.3;
+    repeat (4) begin
+      #(nb_half) clk_nb = 1;
+      #(nb_half) clk_nb = 0;
+    end
+  end
 
   // The perturbed instance takes the same stimulus LEAD clk_wb cycles later,
   // so the reference shows each strobe LEAD cycles ahead. LEAD is even, so
@@ -40,7 +49,7 @@ module loop_latency_netlist_tb;
   always @(arvalid) late_arvalid <= #(LEAD * period) arvalid;
 
   brx perturbed (
-    .clk_wb(clk_wb), .clk_nb(1'b0), .aclk(aclk), .rst_n(late_rst_n), .aresetn(late_aresetn), .clk_core_out(),
+    .clk_wb(clk_wb), .clk_nb(clk_nb), .aclk(aclk), .rst_n(late_rst_n), .aresetn(late_aresetn), .clk_core_out(),
     .ddc_i(late_ddc_i), .ddc_q(late_ddc_q), .ddc_valid(late_ddc_valid),
     .s_axi_awaddr(late_awaddr), .s_axi_awvalid(late_awvalid), .s_axi_awready(),
     .s_axi_wdata(late_wdata), .s_axi_wvalid(late_wvalid), .s_axi_wready(),
