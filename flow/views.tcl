@@ -154,6 +154,16 @@ if {[llength [get_clocks -quiet clk_core]]} {
     create_clock -name clk_core -period [get_property [get_clocks clk_core] period] [get_ports $core_source]
     set_propagated_clock [get_clocks clk_core]
 }
+
+# unselected source
+# The SDC stops the other source's clock at its gate output, but the gate's clock arc still
+# gives clk_core_out a path from that source's pin, which the model would keep as a second
+# arc. The mode holds that gate off, so the model leaves its clock arc out.
+if {[info exists core_source]} {
+    set other_gate [expr {$core_source eq "clk_wb" ? "u_gate_nb" : "u_gate_wb"}]
+    set_disable_timing -from CLK -to GCLK [get_cells u_clock_mux.$other_gate.u_cell]
+}
+set model_source [expr {[info exists core_source] ? $core_source : "scan_clk"}]
 if {[llength [get_clocks -quiet clk_core_out]]} {
     delete_generated_clock [get_clocks clk_core_out]
 }
@@ -208,6 +218,10 @@ if {$start >= 0} {
     if {![dict exists $tables rising_edge] || ![dict exists $tables falling_edge]
             || ![llength [get_ports -quiet -filter "direction == input" $source]]} {
         error "clk_core_out: the model has no rising_edge and falling_edge arcs from a clock pin to merge"
+    }
+    set sources [lsort -unique [regexp -all -inline {related_pin : "[^"]+";} $group]]
+    if {[llength $sources] != 1 || $source ne $model_source} {
+        error "clk_core_out: arcs from [join $sources {, }], not from $model_source alone"
     }
     set arc "      timing() \{\n        related_pin : \"$source\";\n        timing_sense : positive_unate;\n"
     append arc "        timing_type : combinational;\n"
