@@ -219,7 +219,7 @@ if {$start >= 0} {
             || ![llength [get_ports -quiet -filter "direction == input" $source]]} {
         error "clk_core_out: the model has no rising_edge and falling_edge arcs from a clock pin to merge"
     }
-    set sources [lsort -unique [regexp -all -inline {related_pin : "[^"]+";} $group]]
+    set sources [lsort -unique [lmap {match pin} [regexp -all -inline {related_pin : "([^"]+)";} $group] { set pin }]]
     if {[llength $sources] != 1 || $source ne $model_source} {
         error "clk_core_out: arcs from [join $sources {, }], not from $model_source alone"
     }
