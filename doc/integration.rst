@@ -8,18 +8,17 @@ connects to it at pins on the north, west and east edges, at the ends of its
 met5 supply straps, and through the clock that it forwards to the
 down-converter and the despreader.
 
-Release 1.1 is release 1.0's layout with the timing loop's detector history
-cleared on the loop's start: 80 clear gates and two buffers were added as an
-ECO, and placement, clock tree, pins and outline are unchanged. Figures come
-from run 20, the release 1.1 build: ``make signoff`` from an empty build
-folder in a clean checkout, which builds the 1.0 database byte for byte as
-run 15 did and then the ECO (run record "Run 20: release 1.1 build"). Every
-timing figure of release 1.1 equals release 1.0's to the picosecond, so a
-figure that an earlier record gives for run 14 or 15 holds for release 1.1
-too, and a figure that run 20 does not produce is named with the run that
-made it. The function of every
-port and register is given in the interface specification, and the block's
-own design in the block specification.
+Release 1.2 is a new layout from the RTL, not an ECO. Its RTL carries
+release 1.1's clear of the timing loop's detector history and three repairs:
+every output queue entry keeps its burst's Doppler word, the clk_nb gate
+enable of the clock mux takes rst_n at a falling edge of clk_nb, and the
+functional constraints time the enables of both mux gates. Placement, clock
+tree and routing are new. Outline, pins and supply straps are those of
+releases 1.0 and 1.1, because the floorplan script places them. Figures come
+from run 25, which laid release 1.2 out and ran ``make signoff`` on it. A
+figure that run 25 did not produce is named with the run and release that
+made it. The function of every port and register is given in the interface
+specification, and the block's own design in the block specification.
 
 Pins
 ----
@@ -27,11 +26,11 @@ Pins
 Pins sit on the routing tracks of their layer at the die edge: met2 pins of
 0.14 x 0.49 um on the north edge, met3 pins of 0.8 x 0.3 um on the west and
 east edges. The south edge has no pins. Positions below are pin centres in
-run 15, read from the final database, in um from the west edge (north pins)
-or from the south edge (side pins). Within a group, bus bits run in
-ascending order from west to east or from south to north.
+run 25, read from the final database, in um from the west edge (north pins)
+or from the south edge (side pins), and equal run 15's. Within a group, bus
+bits run in ascending order from west to east or from south to north.
 
-.. table:: Pin groups in run 15
+.. table:: Pin groups in run 25
 
    =====  ======================================  =====  ==========  ==========
    Edge   Ports, in order                         Pins   First (um)  Last (um)
@@ -129,13 +128,15 @@ A switch runs as follows:
    replayed ends that burst with an error beat, drops the queued bursts and
    counts an abort.
 3. Poll STATUS.CLOCK_ACTIVE until it equals CLOCK_SELECT. The switch
-   completes within eight clk_nb cycles after the select reaches the mux
-   (final netlist of run 15 with SDF at ss, tt and ff: 5.39 cycles at most
-   in the mode-switch check, and 6.40 cycles in the top-level bench's run 16,
-   for a request written while the previous switch was under way, counted
-   from that second write). Neither clk_core
-   nor clk_core_out may carry a phase shorter than 6.0 ns; run 15's
-   shortest is 6.064 ns, at clk_core_out at ss and tt.
+   completes within eight clk_nb cycles after the select reaches the mux.
+   The mode-switch check on run 25's final netlist with SDF at ss, tt and
+   ff measured 5.88 cycles at most. The top-level bench's mode-switch
+   record, which counts a request written while the previous switch was
+   under way from that second write, gave 6.40 cycles on releases 1.0 and
+   1.1 (runs 16 and 21) and has not been run on release 1.2. Neither
+   clk_core nor clk_core_out may carry a phase shorter than 6.0 ns. Run
+   25's shortest is 6.079 ns at the mux output and 6.062 ns at
+   clk_core_out, both at ss.
 4. With ENABLE set, the core starts again from a cleared window once the
    switch has completed and the lane has reloaded its sign reference. Samples
    count from the rise of STATUS.RUNNING.
@@ -145,7 +146,13 @@ running clk_nb stops at its next falling edge, so clk_core can run on clk_nb
 for one more cycle after rst_n falls before it is handed to clk_wb. rst_n also
 restarts clk_core after a switch to a stopped clk_nb (step 1). At power-up
 clk_nb must run while rst_n is low, as the interface specification states
-(Resets).
+(Resets). In the mode-switch check of run 25, with rst_n falling in the
+narrowband mode at eight phases of clk_nb, clk_core was handed to clk_wb
+within 3.21 clk_nb cycles of rst_n falling, against eight.
+
+Each mux gate's enable changes only while that gate's clock is low, within
+2 ns after its falling edge. In run 25 every change of either enable came
+within 1.409 ns after the falling edge (ss), judged at the gate cells' pins.
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
@@ -154,10 +161,10 @@ clk_core_out leaves the north edge as the last of the clock pins and carries
 clk_core, so the down-converter and the despreader switch sources with the
 block and run in phase with it. In test mode it carries scan_clk. Two equal
 clock inverters (clkinv_2) beside the mux output and a clkbuf_4 at the port
-drive it, chosen for their matched rise and fall delays. In run 15 the path
-from the mux output to the port rises later than it falls, by 0.053 ns at ss
-(0.493 against 0.440 ns), 0.020 ns at tt and 0.005 ns at ff, which shortens
-the high phase at the port (6.064 ns at ss, against 6.117 ns at the mux
+drive it, chosen for their matched rise and fall delays. In run 25 the path
+from the mux output to the port rises later than it falls, by 0.055 ns at ss
+(0.497 against 0.442 ns), 0.020 ns at tt and 0.006 ns at ff, which shortens
+the high phase at the port (6.062 ns at ss, against 6.117 ns at the mux
 output).
 
 The west and east port budgets count from the mean clock arrival at the
@@ -171,35 +178,35 @@ registers beside it (the registers that a west or east input reaches, or
 that drive a west or east output). ``make views`` prints these figures from
 the corner's extraction in the wideband and narrowband sessions.
 
-.. table:: Latency from clk_core_out, wideband (run 20, release 1.1)
+.. table:: Latency from clk_core_out, wideband (run 25, release 1.2)
 
    ======  ==============================================  ============  ==================  ==================
    Corner  Reference register                              Latency (ns)  West registers      East registers
                                                                          (ns)                (ns)
    ======  ==============================================  ============  ==================  ==================
-   ss      gen_lane[0].u_lane.taps[50]_reg                 1.594         1.463 to 1.616      1.558 to 1.756
-   tt      u_timing_loop.gen_part[1].tap2[13]_reg          0.943         0.878 to 0.962      0.933 to 1.055
-   ff      u_burst_buffer.bank_rdata[42]_reg               0.655         0.617 to 0.669      0.651 to 0.740
+   ss      u_output.entries[3][20]_reg                     1.594         1.467 to 1.516      1.568 to 1.746
+   tt      u_timing_loop.gen_part[0].tap2[9]_reg           0.946         0.883 to 0.909      0.940 to 1.050
+   ff      u_window.stage[147][1]_reg                      0.658         0.619 to 0.636      0.659 to 0.731
    ======  ==============================================  ============  ==================  ==================
 
-Release 1.0's views (run 15) name u_peak.window_close[6]_reg,
-u_timing_loop.gen_part[1].rounded[9]_reg and last_doppler[12]_reg as the
-reference registers, with the same latencies and an east range from
-1.559 ns at ss. The registers nearest the mean lie within a picosecond of
-one another, so the ECO's rerouted nets changed which one is nearest, and
-with it the reference pin that release 1.1's SDC views give.
-
-The ECO's clkbuf_16 between the mux and the root buffers, after the branch
-to clk_core_out, raised this latency by about 0.24 ns at ss over run 11
-(1.352 ns), whose mux drove the root buffers alone.
-
 The reference register is the one nearest the mean at each corner, so it
-differs between corners. The west figures cover
-26 registers, from u_sample_in.pin_i[6]_reg (earliest) to ddc_gain_hold_reg
-(latest), and the east figures 477 registers, from u_output.count[3]_reg to
-u_output.entries[3][17]_reg, at every corner. The narrowband sessions print
-the same figures and the same reference registers, because both modes take
-clk_core_out and the core registers through the same tree.
+differs between corners. Each layout names its own reference registers, so
+the chip must take the reference pins from the SDC views of the release
+that it uses. Release 1.1 (run 20) gave 1.594, 0.943 and 0.655 ns.
+
+The clkbuf_16 that the flow's last repair stage places between the mux and
+the root buffers, after the branch to clk_core_out, raised this latency by
+about 0.24 ns at ss over run 11 (1.352 ns), whose mux drove the root
+buffers alone.
+
+The west figures cover 26 registers, from u_sample_in.pin_i[5]_reg
+(earliest) to u_sample_in.pin_valid_reg (latest), at every corner. The east
+figures cover 971 registers, since every output queue entry now holds its
+burst's Doppler word. They run from u_output.entries[13][36]_reg at ss and
+tt, and u_output.entries[10][49]_reg at ff, to u_output.entries[14][6]_reg.
+The narrowband sessions print the same figures and the same reference
+registers, because both modes take clk_core_out and the core registers
+through the same tree.
 
 Resets
 ------
@@ -250,7 +257,8 @@ corner, through a reference register that lies nearest that mean. The chip
 must deliver or take the data within the budget from that edge, with the
 minimum delay outside the block 0 ns for every port. The sign-off holds every
 port register of clk_core within 0.5 ns of the mean in wideband and 0.61 ns
-in narrowband (run 15: 0.162 ns at ss, 0.085 ns at ff, in both modes).
+in narrowband (run 25: 0.152 ns at ss, 0.105 ns at tt and 0.072 ns at ff, in
+both modes).
 
 .. table:: Budgets outside the block
 
@@ -284,24 +292,24 @@ and east edges, where its own met5 grid meets them. The abstract gives each
 strap as a pin of its net over its whole length. The block has no other
 supply pins and the SRAMs take their supply from the straps above them.
 
-.. table:: Power and static drop in run 15 (sign-off workload, tt, 1.80 V)
+.. table:: Power and static drop in run 25 (sign-off workload, tt, 1.80 V)
 
    ========================================  =============
-   Figure                                    Run 15
+   Figure                                    Run 25
    ========================================  =============
-   Power in the workload                     90.2 mW
+   Power in the workload                     92.0 mW
    of which the six SRAMs (5 mW each added)  42.3 mW
-   of which the clock                        16.5 mW
-   Worst static drop, VDD or VSS             8.8 mV (0.49%)
-   Share of a 3% chip budget                 16%
+   of which the clock                        17.0 mW
+   Worst static drop, VDD or VSS             9.1 mV (0.51%)
+   Share of a 3% chip budget                 17%
    ========================================  =============
 
 The worst drops lie at the clock tree's drop cells under the north edge, near
-the clock root (8.8 mV on VDD, 7.9 mV on VSS). The drops of the chip grid and of the
-block add at the block's cells, so the block takes 0.49% of the supply from
-the strap ends inward, and the chip's grid and package may drop at most the
-remaining 2.5% (45 mV at 1.80 V, or 40 mV at the 1.60 V slow corner) to the
-strap ends. The block draws about 50 mA at 1.80 V.
+the clock root (9.1 mV on VDD, 8.2 mV on VSS). The drops of the chip grid and
+of the block add at the block's cells, so the block takes 0.51% of the supply
+from the strap ends inward, and the chip's grid and package may drop at most
+the remaining 2.5% (45 mV at 1.80 V, or 40 mV at the 1.60 V slow corner) to
+the strap ends. The block draws about 51 mA at 1.80 V.
 
 Scan
 ----
@@ -310,18 +318,18 @@ Every clk_core and aclk register is a scan flop on one of eight chains,
 stitched by location. The clock mux enable flops and the reset synchronizers
 are not on chains. Chain n runs from scan_in[n] to scan_out[n].
 
-.. table:: Scan chains in run 15
+.. table:: Scan chains in run 25
 
    =====  ==========================  =====
    Chain  Clock in functional mode    Flops
    =====  ==========================  =====
-   0      clk_core                    1,037
-   1      clk_core                    1,038
-   2      clk_core                    1,039
-   3      clk_core                    1,040
-   4      clk_core                    1,039
-   5      clk_core                    1,038
-   6      clk_core                    1,038
+   0      clk_core                    1,099
+   1      clk_core                    1,099
+   2      clk_core                    1,100
+   3      clk_core                    1,102
+   4      clk_core                    1,099
+   5      clk_core                    1,099
+   6      clk_core                    1,100
    7      aclk                        446
    =====  ==========================  =====
 
@@ -332,7 +340,7 @@ as the shift constraints assume. scan_en high selects the scan input of every
 flop and enables every clock gate:
 
 1. Shift: test_mode 1, scan_en 1. scan_in is taken on each rising edge of
-   scan_clk (50 ns or longer), and scan_out changes after it. 1,040 edges
+   scan_clk (50 ns or longer), and scan_out changes after it. 1,102 edges
    load or unload the longest chain.
 2. Capture: scan_en 0, then one or more scan_clk pulses. Both trees run on
    scan_clk, and each flop takes its functional input.
@@ -342,17 +350,22 @@ Capture is not a timed mode of the sign-off. Its hold paths between the aclk
 and clk_core trees were repaired after clock tree synthesis in the shift
 mode's constraints, on placement estimates at ss and ff with a 0.1 ns
 margin. The sign-off's shift mode times the same flop inputs, because the
-scan flops' hold checks on D do not depend on scan_en. Run 15's worst hold
-there is +0.073 ns at ff, from u_regs.timing_phase_register[7]_reg on the
-aclk tree to initial_phase[7]_reg on the clk_core tree. The eight chains
-were flushed on the final netlist of run 15 without a mismatch.
+scan flops' hold checks on D do not depend on scan_en. Run 25's worst hold
+in the shift mode is +0.105 ns at ff, from u_mixer.sample_i[0][0]_reg to
+u_mixer.sample_i[1][0]_reg on the clk_core tree. Of the endpoints whose
+worst hold path runs from the aclk tree to the clk_core tree, the closest is
++0.183 ns at ff, from gen_lane[0].u_lane.win_wmask[1]_reg to
+gen_lane[0].u_lane.sram_mask[1]_reg. The eight chains were flushed on the
+final netlist of run 25 without a mismatch.
 
 Gate-level simulation
 ---------------------
 
 The netlist can be simulated with every flop starting unknown, as the kit's
-cell models start them. After rst_n and a burst no soft chip, flag, error or
-Doppler word is unknown (run 25). Release 1.0's netlist needs its flops
+cell models start them, provided clk_nb has a falling edge while rst_n is
+low: the narrowband gate enable takes the reset only there, and until then it
+and clk_core stay unknown. After rst_n and a burst no soft chip, flag, error
+or Doppler word is unknown (run 25). Release 1.0's netlist needs its flops
 started at 0, because its detector history has no reset or clear and the
 gates of the valid mask carry the unknown into the replay.
 
@@ -398,8 +411,12 @@ included, and the chip's timer adds its own driver on top. Each model's arcs
 therefore start at the block's pin and take the chip's slew there. The SDC
 view of each model carries the driving cells at its end, as the sign-off
 read them. The constraint files name the block's internal reference
-registers, so they serve only with the block's netlist. In run 15 every
-wideband, narrowband and shift model has this arc for clk_core_out.
+registers, so they serve only with the block's netlist.
+
+The gate of the source that a mode does not select still has its clock arc
+in the netlist, so the view session disables that arc before it writes the
+model, and stops if clk_core_out has an arc from any other pin than the
+mode's source.
 
 Known misses and estimates
 --------------------------
@@ -410,23 +427,52 @@ an estimate, in the sign-off and in the models. The drop assumes 5 mW for
 each SRAM. The models come from the flow's own extraction, not from the
 sign-off's.
 
-The rtl check of run 15 proves the final netlist equal to the RTL except at
-634 of 23,805 compare points, which rest on 20,000 random cycles without a
-difference.
+The equiv check of run 25 proves 8,169 of 8,169 registers of the final
+netlist equal to the block's own synthesis. The rtl check proves the final
+netlist equal to the RTL except at 645 of 25,092 compare points, which rest
+on 64 random runs of 20,000 cycles without a difference.
 
-Run 15 ends in SIGNOFF PASS, with every check passing or not applicable, and
-the block's own checks on the routed netlist and database pass at ss, tt and
-ff. One item stays in the pending list, on the function rather than the
-layout; the sign-off has no check on it:
+Run 25's sign-off ended with::
 
-.. table:: Open items after run 15
+    SIGNOFF FAIL brx (not signed off): 28 passed; failed: crossings, record; not applicable: frozen, rebuilt, levels, faults
 
-   ================  ===============================================================
-   Item              Figure
-   ================  ===============================================================
-   timing loop       at 10 dB SNR 83% of 820 quarter-chip starts settle within 1/16
-                     chip by chip 320, and 99.8% of 942 at 15 dB (model run 09).
-                     Nearly every miss has settled and then leaves the band on the
-                     loop's jitter (0.025 chip rms); no loop gain setting that the
-                     registers allow does better in the model.
-   ================  ===============================================================
+The crossings check found the narrowband gate enable
+(u_clock_mux.nb_enable_reg, clocked by clk_nb) entering its synchronizers in
+clk_wb and clk_core without an entry in the crossings list. The case values
+of the earlier functional constraints had held that net constant, and the
+list now names it. The record check compared run 25 with the figures
+recorded for release 1.0, from which the new RTL differs in synthesized
+cells (70,007 against 67,433), timed endpoints (51,995 against 48,546),
+excepted endpoints (4,027 against 3,655), exceptions (24 against 25) and
+wire length (2.63 m against 2.51 m). Every other check passed. With the
+crossing listed, ``signoff run --record`` on the same database ended in
+SIGNOFF PASS (29 checks passed) and renewed the recorded figures. One
+``make signoff`` from an empty build folder then rebuilt the same database
+and ended in SIGNOFF PASS with 30 checks passing (run 25).
+
+Of the block's own checks on run 25's routed netlist, the scan flush, the
+reset check, the four-state check, the Doppler latency check and the
+mode-switch check at ss, tt and ff passed. The loop latency check timed out
+in every case, because its bench held clk_nb low during reset and the
+narrowband gate enable, which takes rst_n only at a falling edge of clk_nb,
+stayed unknown. With clk_nb running for four cycles of the reset it passed
+on the same netlist (9 cycles). The clock tree checks at ss, tt and ff, the
+clock-gating checks of both functional modes and the floorplan check
+passed.
+
+.. table:: Open items after run 25
+
+   =====================  ==========================================================
+   Item                   Figure
+   =====================  ==========================================================
+   timing loop            at 10 dB SNR 83% of 820 quarter-chip starts settle within
+                          1/16 chip by chip 320, and 99.8% of 942 at 15 dB (model
+                          run 09). Nearly every miss has settled and then leaves the
+                          band on the loop's jitter (0.025 chip rms). No loop gain
+                          setting that the registers allow does better in the
+                          model. The sign-off has no check on this item.
+   mode-switch record     not run on release 1.2. On releases 1.0 and 1.1 (runs 16
+                          and 21) the top-level bench delivered 4,166 soft chips at
+                          ss and tt and 4,165 at ff across the switches, none
+                          differing.
+   =====================  ==========================================================

@@ -35,6 +35,7 @@ column names. Overflow and DRC wait for routing.
    22   cone copy, route not ended           detail rt.  +0.28     -           +0.40    0         12     not recorded
    23   1.0 rebuilt; cone copy, antenna      sign-off    +0.163    0           +0.073   0         0      548,646
    24   1.2 candidate fails on the cones     sign-off    -3.679    -32.04      +0.073   0         0      550,597
+   25   release 1.2, the repair, new layout  sign-off    +0.087    0           +0.099   0         0      560,285
    ===  ===================================  ==========  ========  ==========  =======  ========  =====  ================
 
 Narrowband and shift after run 04b: +4.06 ns and +4.41 ns, no TNS. From run
@@ -46,10 +47,10 @@ figure is the detailed router's violation count when its record was written.
 Run 23's figures are release 1.0's sign-off on the rebuilt database; its
 cone copy stopped in the antenna stage and has no sign-off figures. Run 24's figures are
 the 1.2 candidate's sign-off in the development build, which failed; its
-figures were not recorded in runs/signoff.csv. runs/signoff.csv holds the
-figures written by ``signoff run --record``: run 08's, with power and the
-excepted endpoints renewed on run 14's database; run 15, whose routed
-database is byte for byte run 14's, passes the record check against them. The
-rows of brx_history_clear, the release 1.1 ECO's configuration, were written
-by run 19 on the ECO's database. Each run has a record of the same number in
+figures were not recorded in runs/signoff.csv. Run 25 is a new layout of the
+repaired RTL. runs/signoff.csv holds the figures written by ``signoff run
+--record``. The rows of brx are run 25's; until then they were run 08's,
+with power and the excepted endpoints renewed on run 14's database, which
+runs 15 and 20 passed against. The rows of brx_history_clear, the release
+1.1 ECO's configuration, were written by run 19 on the ECO's database. Each run has a record of the same number in
 this folder.

@@ -1,6 +1,6 @@
 # Kangri-BRX burst receiver front end
 
-**Release 1.1.** Kangri-BRX (`brx`) is one receive channel of a burst GMSK
+**Release 1.2.** Kangri-BRX (`brx`) is one receive channel of a burst GMSK
 spread-spectrum modem, implemented as one flat sky130hd block of
 2,465.19 x 1,766.565 um with six SRAMs. It takes 12-bit complex samples from
 the down-converter, finds the two sync segments of each burst with
@@ -11,134 +11,122 @@ soft chip per four sample clocks over valid/ready: 20.5 Mchip/s at 82 MHz
 (wideband) and 12.288 Mchip/s at 49.152 MHz (narrowband). The block forwards
 its core clock to both neighbours on clk_core_out.
 
-![routed layout of release 1.1 (run 20): met1 to met5 over the die, six SRAMs](doc/layout.png)
+![routed layout of release 1.2 (run 25): met1 to met5 over the die, six SRAMs](doc/layout.png)
 
 The specification is doc/plan.rst, the ports and registers doc/interface.rst,
 the notes for the chip team doc/integration.rst, and the review findings with
 their tests doc/design_review.rst.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.1's equiv check left the 12 registers of one interpolator product
-(u_timing_loop.gen_part[1].scaled) undecided, because the resynthesized
-patched RTL maps that product in another form than the 1.0 layout. Release
-1.2 completes the ECO as the sign-off's notes on ECOs describe it: the
-fan-in cones of those registers, listed in eco/cone_registers.txt with the
-run that gave them (run 20), are copied from the resynthesized netlist into
-the database, and the old cones' gates that then drive nothing are removed.
-The equiv reference stays the patched RTL synthesized by the 1.0 script,
-and rtl/, constraints/, flow/ and signoff/brx.toml are unchanged.
+Release 1.2 repairs three faults of release 1.1 and is laid out again from
+the RTL, which now carries release 1.1's detector-history clear as well.
 
-The ECO now runs in five stages, each saving its database:
+- Output queue. The sequencer started a burst's replay only while at most one
+  other burst had a beat in the output queue or at the port, because the
+  queue kept the Doppler word of the two newest bursts only. With rx_ready
+  low, a third burst waited in the descriptor queue until it expired, and
+  later ones were dropped. Each of the sixteen queue entries now holds its
+  burst's Doppler word, and the replay of the next descriptor starts once
+  the previous burst's last beat has entered the queue, as the block
+  specification's burst sequencing gives. Up to 17 one-beat bursts (queue
+  and port register) each leave with their own rx_doppler. The bench case
+  queue_fill (fourteen one-chip bursts held behind a low rx_ready) gives
+  BURST_COUNT 14 and OVERFLOW_COUNT 0, where release 1.1 gave 2 and 12.
+- clk_nb gate enable under rst_n. rst_n cleared the falling-edge flop on
+  GATE of the clk_nb clock gate asynchronously, so the gate's latch could
+  close on a changing enable just before a rising edge of clk_nb and pass a
+  short pulse to clk_core. That flop now takes the reset at a falling edge
+  of clk_nb, like any other change, while the clk_nb reset and claim
+  synchronizers keep their asynchronous reset. A switch to a stopped clk_nb
+  still ends on rst_n. At power-up clk_nb must run while rst_n is low
+  (interface specification, Resets). The mode-switch check now requires
+  every change of either gate enable to fall within 2 ns after its clock's
+  falling edge, and drops rst_n in narrowband 0.25 ns before a rising clk_nb
+  edge while a burst is replayed, then at seven other phases.
+- Clock-gating checks. The functional constraints held both GATE pins of
+  the mux by case analysis, which removed both gates' setup and hold checks
+  from the timing. Each functional mode now stops the unselected source's
+  clock at its gate output (set_sense -stop_propagation on GCLK), and the
+  sign-off times both enable-to-gate checks in both modes. At ss the clk_wb
+  gate's setup slack is 3.889 ns and the clk_nb gate's 7.821 ns, with hold
+  at least 6.530 ns at ff (run 25). scripts/gate_check.tcl reports the four
+  checks of each mode in CI on the placed design and among the own checks
+  on the routed one, and fails on a missing check.
 
-- eco/place.tcl: the 80 clear gates and the start net's two buffers (release
-  1.1).
-- eco/cone.tcl: reads the resynthesized netlist, taps each leaf register on
-  the net of its buffer tree nearest the old cones, removes the 729 dead
-  gates, places the 792 new cells near the mean place of their connections,
-  each in a 10 um square at most 40% full and inside it by the area already
-  taken there, takes up the wires of that region, repairs only the new nets
-  (42 buffers) and routes them incrementally.
-- eco/route.tcl: the detailed route, capped at 24 passes, then up to three
-  rounds on what it leaves; it stops on remaining violations.
-- eco/antenna.tcl: up to three rounds of antenna repair. Each removes the
-  fill beside the gates of the nets that break the rule, adds diodes with
-  every other cell locked and a free site on either side of each diode,
-  routes the diodes' nets again (in the first round with the cones' whole
-  region, later with the nets of the cells within 5 um of a new diode) and
-  repairs what the router leaves; it stops on any violation that remains.
-- eco/fill.tcl: fills the gaps again.
+The bench expectations that followed the old queue limit (queue_depth under
+back-pressure, the drop and expiry trials, and clk_core_out during rst_n in
+narrowband) were corrected to the specification, and the drop and expiry
+trials now fill the queue first so that those paths still run. The flow
+gained one fix: an incremental route that stops on a pin without access
+point (DRT-1231) records the pin's cell, and make runs the stage again,
+which then routes the nets around that cell as well (run 25 met it on a
+trial layout). The interface and block specifications were also corrected
+where they were silent or wrong about the design: the restart after a
+replay overflow, read and write order, when configuration is taken, when a
+burst counts, rx_sync on error beats, the timing step's lower limit, and the
+reset pulse width.
 
-Release 1.2 is not signed off. Run 24 (runs/24-cone-timing.rst) built the
-whole 1.2 candidate in the development build folder: the antenna stage
-closed in two rounds (31 diodes), and the candidate's sign-off failed on
-two checks only:
+Because the layout is new, its equiv check compares it with its own
+synthesis and decides every register, and release 1.1's ECO and the cone
+copy tried for 1.2 (runs 19 to 24) are no longer needed. Their stages
+(eco/), their configuration (signoff/brx_history_clear.toml) and their
+scripts (scripts/cone_paths.tcl, cone_picture.*, frozen_except.py) stay in
+the tree outside the build and CI, and run at commit 9f886c1 (``make
+eco-route`` and ``make signoff`` there).
 
-    SIGNOFF FAIL brx_history_clear (not signed off): 29 passed; failed: slack, electrical; not applicable: rebuilt, levels, record
+Run 25 (runs/25-release-1.2-repair.rst) built release 1.2 twice. The first
+build, on the design and flow of commit 5f93b74, ended its sign-off in
 
-- slack: the copied cones miss setup by 3.679 ns at ss in the wideband
-  mode (u_timing_loop.gen_part[1].u0[6]_reg to scaled[5]_reg; all 12
-  scaled registers miss, 32.04 ns in all). Every other mode and corner
-  equals release 1.1's.
-- electrical: 131 pins of the copied cones are over the 1 ns slew limit at
-  ss, and one output over its capacitance limit.
+    SIGNOFF FAIL brx (not signed off): 28 passed; failed: crossings, record; not applicable: frozen, rebuilt, levels, faults
 
-Everything else passed on the candidate, among them equiv (every register
-decided on the finished database), frozen (the 729 removed cells under
-except), goals (916 added, 729 removed, 2,739 nets rerouted), faults,
-antenna, routing, DRC and LVS. The cause is the cone stage's timing
-estimate: it repairs the new cells on placement estimates (+0.26 ns), but
-the cones' 30 levels of gates run between squares tens of um apart, and
-the global router takes their nets round the crowded region (one net of
-95 um between its pins was routed over 342 um). Repairing again on the
-global routes with the extraction's wire figures brought the estimate to
-about 0 ns, and routed that form's cones met setup at 0.00 ns (trial I5);
-but the sizing grew the copied cells' area by a third, and the detailed
-router then stalled in the cones' densest squares (41 markers left); lowering the
-global routing reserve shortened the routes, and stalled the router too.
-The trials and their figures are in run 24. eco/cone.tcl stays at the form
-that routes clean (run 23's trial F), so `make eco-route` builds the
-candidate, and `make signoff` fails on its slack and electrical checks.
-Release 1.1 is tag v1.1.
+- crossings: the narrowband gate enable's two synchronizers had no entry.
+  The case values of release 1.1 had held that net constant and hidden the
+  crossing. Commit b7e9966 lists it.
+- record: the figures of runs/signoff.csv were release 1.0's. The new RTL
+  adds 2,574 cells (mostly the queue's Doppler words), 3,449 timed and 372
+  excepted endpoints and 4.5% of wire, and has one exception fewer.
 
-![the cones' region after the route stage (run 23): copied cells red, existing cells grey, the 16 markers of an antenna round black](doc/cone_region.png)
+With the crossing listed, `signoff run --record` on that database ended in
+SIGNOFF PASS (29 checks passed) and wrote release 1.2's figures to
+runs/signoff.csv. Of the own checks only the loop latency check failed,
+because its bench held clk_nb low (see Open below); with clk_nb running
+during reset it passed on the same netlist. Four of the eight timing models
+took clk_core_out's arc from the wrong source pin, which flow/views.tcl now
+prevents and checks (d15d530).
+
+The second build is one `make -j4 signoff` from an empty build folder in a
+clean clone, started on commit db8e7f6, with the commits up to 16a1b38
+pulled in before the stages that read them (the views, the sign-off and the
+own checks); the design, constraints, flow, bench and checks are those of
+commit 16a1b38, and every figure in this README comes from it unless its
+source says otherwise. It took 1 hour 18 minutes on 15 cores of this
+machine and exited 0:
+
+    SIGNOFF PASS brx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed (scripts/final_checks.sh): scan flush, reset
+unknowns, mode switch at ss, tt and ff, Doppler and loop latency with flops
+starting unknown, four-state, clock tree at ss, tt and ff, the clock-gating
+checks of both functional modes, and the floorplan. Its final database,
+netlist and DEF are byte for byte the first build's, and so are its GDS,
+SPEF and SDF but for their time stamps. Release 1.2 is tag v1.2.
 
 ## Release 1.1
 
-Release 1.1 clears the timing loop's detector history (earlier_i and
-earlier_q, 80 flops) on the loop's own start, the start that already clears
-its valid bits and sample history. Release 1.0 kept the history without a
-reset or clear. Two-state behaviour is the same, but in a four-state
-simulation of the 1.0 netlist, with flops starting unknown as the chip's
-gate-level simulation starts them, the unknown passes through the gates of
-the valid mask, and the replay state and the soft chips turn unknown at the
-first burst (run 18). That is release 1.0's miss, and release 1.1 closes it.
-
-The change is a functional ECO on the 1.0 final database. rtl/, constraints/,
-flow/ and signoff/brx.toml are those of release 1.0, and `make route` still
-builds the 1.0 database byte for byte. eco/history_clear.patch is the RTL
-change, which make applies to a copy under build/eco/rtl and resynthesizes.
-The three ECO stages (eco/place.tcl, eco/route.tcl, eco/fill.tcl) lock every
-existing instance, remove the fill cells of a small gap beside each history
-register, place an and2b_1 clear gate there in front of its D pin, buffer
-the start net (two buffers), repair the new nets alone, route the new and
-touched nets incrementally and fill the gaps again. Extraction, GDS, SDF and
-the views follow with no repair. The clock tree, scan chains, pins and
-outline are unchanged.
-
-Run 20 (runs/20-release-1.1-build.rst) is one `make -j4 signoff` in a clean
-clone of commit e1861c0 with an empty build folder: the 1.0 database and its
-sign-off and own checks, then the ECO, its sign-off and its own checks. It
-took 1 hour 48 minutes on 15 cores of this machine and exited 0. Commits
-after e1861c0 change only documents, run records and the picture target.
-The 1.0 database came out byte for byte run 15's, and the 1.1 database byte
-for byte run 19's.
-
-- signoff/brx.toml (release 1.0's database): **SIGNOFF PASS** (30 passed;
-  frozen, rebuilt, levels and faults not applicable), and its own checks
-  pass.
-- signoff/brx_history_clear.toml (release 1.1's database): **SIGNOFF OPEN**
-  (31 passed, equiv open, rebuilt and levels not applicable), so release
-  1.1 is not signed off. Every check passes but equiv, which
-  leaves 12 of 7,740 registers undecided (one interpolator product,
-  u_timing_loop.gen_part[1].scaled). The item is a `tool:` row in
-  signoff/pending: ABC maps the changed timing loop afresh, so the
-  resynthesized RTL holds that product in another form than the 1.0 layout,
-  and the check's fixed conflict limit does not settle the two. Two other
-  codings of the clear gave 13 and 1 undecided registers (run 19).
-  scripts/eco_netlist_check.py stood in at release 1.1 (release 1.2 removes
-  it, since equiv then decides every register). It found every instance and
-  connection of the 1.0 netlist in the 1.1 netlist except the 80 history D
-  pins, and the product's cones cell for cell as in release 1.0, whose equiv
-  proved them. The rtl check, which compares the 1.1 netlist with the
-  patched RTL, passes.
-- The ECO's own checks pass, the four-state check among them, which fails on
-  the 1.0 netlist.
-- The frozen check keeps placement, clock tree, ports, pins, pin order and
-  outline. The ECO adds 82 cells (80 gates, 2 buffers), removes none and
-  reroutes 421 nets, within goals of 82, 0 and 504 taken from its own count.
-  It removes 128 fill cells and adds 144, which the frozen check does not
-  compare.
+Release 1.1 (tag v1.1, design, flow and ECO of commit e1861c0) cleared the
+timing loop's detector history (earlier_i and earlier_q, 80 flops) on the
+loop's own start, as a functional ECO on the 1.0 final database (runs 19
+and 20). Release 1.0 kept the history without a reset or clear, and in a
+four-state simulation of its netlist, with flops starting unknown, the
+unknown reached the replay state and the soft chips at the first burst (run
+18). Release 1.1's sign-off was SIGNOFF OPEN: every check passed but equiv,
+which left the 12 registers of one interpolator product undecided against
+the resynthesized patched RTL, a `tool:` row at the time. A cone copy to
+close it (runs 22 to 24) met neither setup nor the router, and release 1.2
+replaced the ECO by a new layout. The output queue, the clk_nb enable reset
+and the untimed gate enables repaired in release 1.2 are faults of release
+1.1 and release 1.0 alike.
 
 ## Release 1.0
 
@@ -165,145 +153,158 @@ printed.
 
 ## Targets and results
 
-Figures come from run 20 on release 1.1's database unless the source says
-otherwise; the release 1.0 column gives run 15's. Timing uses the sign-off's
+Figures come from run 25's second build on release 1.2's database unless
+the source says otherwise; the release 1.1 column gives run 20's. Timing uses the sign-off's
 extraction, 5% derates and propagated clocks. The SRAMs have a typical view
 only, so paths through them are estimates.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Source |
+| Target | Limit | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
-| Setup, wideband (82 MHz) | met at ss | +0.163 ns at ss, +2.641 at tt, +3.089 at ff, TNS 0 | same | sign-off slack |
-| Setup, narrowband (49.152 MHz) | met | +3.964 ns at ss, +4.981 at tt, +5.261 at ff | same | sign-off slack |
-| Setup, scan shift (20 MHz) | met | +3.922 ns at ss, +7.918 at tt, +9.469 at ff | same | sign-off slack |
-| Hold, every mode | met | +0.073 ns (shift, ff), +0.094 ns (functional, ff) | same | sign-off slack |
-| Insertion delay through the mux | 3.5 ns | 3.191 ns at ss, 1.843 ns at tt, 1.240 ns at ff | same | clock_tree_check |
-| Skew over clk_core sinks, SRAMs included | 0.6 ns | 0.370 ns at ss, 0.233 ns at tt, 0.175 ns at ff | same | clock_tree_check |
-| Clock pin slew at tt | 150 ps | 135.6 ps at worst | same | sign-off clocks |
-| Slew and capacitance | Liberty and 1.0 ns | no pin over | same | sign-off electrical |
-| Shortest clk_core phase in a switch | 6.0 ns | 6.079 ns at ss (mux output), 6.064 ns at clk_core_out | same | mode_switch_check |
-| Switch time | 8 cycles of clk_nb | 5.39 cycles | same | mode_switch_check |
-| Top-level bench across switches | no soft chip lost or repeated | 4,166 soft chips at ss and tt, 4,165 at ff, none differing (run 21) | same (run 16) | mode_switch_record |
-| Doppler word after the second peak | 64 cycles | 48 cycles, flops starting unknown | 48, flops starting at 0 | doppler_latency_check |
-| Interpolator output to NCO step | 9 cycles | 9 cycles, flops starting unknown | 9, flops starting at 0 | loop_latency_check |
-| No unknown output after reset and a burst, flops starting unknown | none | 0 of 163,713 observations, 600 of 600 beats | fails: 169,038 unknown (run 18) | four_state_check |
+| Setup, wideband (82 MHz) | met at ss | +0.087 ns at ss, +2.797 at tt, +3.179 at ff, TNS 0 | +0.163, +2.641, +3.089 | sign-off slack |
+| Setup, narrowband (49.152 MHz) | met | +3.889 ns at ss, +4.751 at tt, +5.119 at ff | +3.964, +4.981, +5.261 | sign-off slack |
+| Setup, scan shift (20 MHz) | met | +4.329 ns at ss, +8.136 at tt, +9.600 at ff | +3.922, +7.918, +9.469 | sign-off slack |
+| Hold, every mode | met | +0.099 ns (functional, ff), +0.105 ns (shift, ff) | +0.094, +0.073 | sign-off slack |
+| Clock-gating checks of both mux gates | timed and met in both functional modes | setup +3.889 ns (clk_wb gate) and +7.821 ns (clk_nb gate) at ss, hold +6.530 and +10.576 ns at ff | not timed | sign-off slack, gate_check |
+| Insertion delay through the mux | 3.5 ns | 3.218 ns at ss, 1.854 ns at tt, 1.237 ns at ff | 3.191 ns at ss | clock_tree_check |
+| Skew over clk_core sinks, SRAMs included | 0.6 ns | 0.426 ns at ss, 0.284 ns at tt, 0.201 ns at ff | 0.370 ns at ss | clock_tree_check |
+| Clock pin slew at tt | 150 ps | 138.8 ps at worst | 135.6 ps | sign-off clocks |
+| Slew and capacitance | Liberty and 1.0 ns | no pin over | no pin over | sign-off electrical |
+| Shortest clk_core phase in a switch | 6.0 ns | 6.079 ns at ss (mux output), 6.062 ns at clk_core_out | 6.079, 6.064 | mode_switch_check |
+| Switch time | 8 cycles of clk_nb | 5.88 cycles; 3.21 cycles from rst_n in narrowband | 5.39 | mode_switch_check |
+| Gate enables change only after their clock's falling edge | within 2 ns | 24 clk_wb and 22 clk_nb enable changes, none away from a falling edge; latest 1.409 ns after it at ss | not checked | mode_switch_check |
+| Top-level bench across switches | no soft chip lost or repeated | not run on release 1.2 | 4,166 soft chips, none differing (run 21) | mode_switch_record |
+| Doppler word after the second peak | 64 cycles | 48 cycles, flops starting unknown | 48 | doppler_latency_check |
+| Interpolator output to NCO step | 9 cycles | 9 cycles, flops starting unknown (clk_nb running during reset) | 9 | loop_latency_check |
+| No unknown output after reset and a burst, flops starting unknown | none | 0 of 163,713 observations, 600 of 600 beats | 0 of 163,713 | four_state_check |
 | Clock cycles per 1,000 soft chips | 4,020 | 3,999 | 3,999 | sign-off bench |
-| Static IR drop, each rail | 3% | 0.49% (8.79 mV) at 90.2 mW | same | sign-off ir |
+| Static IR drop, each rail | 3% | 0.51% (9.11 mV) at 92.0 mW | 0.49% at 90.2 mW | sign-off ir |
 | DRC | clean | clean | clean | sign-off drc |
 | LVS, routing, antennas | clean | clean | clean | sign-off |
-| Netlist against the synthesized RTL | every register proved | 12 of 7,740 undecided (pending, tool) | pass | sign-off equiv |
-| Netlist against the RTL | every register paired | pass | pass | sign-off rtl |
-| Frozen layout | placement, tree, ports, pins, outline kept | kept | - | sign-off frozen |
-| Scan chains | 8, flushed | 8, flushed | same | scan_flush_check |
-| Die area | 4,355,000 um2 | 4,354,918 um2 (frozen outline) | same | sign-off goals |
-| Utilization at the floorplan | 46% | 46.1%; 49.6% routed | same | floorplan check, sign-off |
-| Logic cells | about 38,000 | 67,270 synthesized, 75,346 placed | 67,435 and 75,264 | sign-off size |
-| Coverage, lines and branches | 90% | 98.80%, 98.52% | 98.79%, 98.52% | sign-off coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30 (+1 proved), 20 of 20 | same | sign-off mutants |
-
-clk_core_out's latency to the register that the port budgets count from is
-1.594 ns at ss, 0.943 ns at tt and 0.655 ns at ff (doc/integration.rst gives
-the table with the west and east port registers).
+| Netlist against the synthesized RTL | every register proved | 8,169 of 8,169 | 12 of 7,740 undecided | sign-off equiv |
+| Netlist against the RTL | every register paired | pass (7,588 of 8,233 next states proved, the rest by 64 random runs) | pass | sign-off rtl |
+| Scan chains | 8, flushed | 8, flushed in 1,198 shift cycles | 8, flushed | scan_flush_check |
+| Die area | 4,355,000 um2 | 4,354,918 um2 | same | sign-off placement |
+| Utilization | 46% at the floorplan | 49.8% routed | 49.6% routed | sign-off placement |
+| Logic cells | about 38,000 | 70,007 synthesized (68,453 without buffers and ties), 77,082 placed | 67,270 and 75,346 | sign-off size |
+| Coverage, lines and branches | 90% | 98.78%, 98.49% | 98.80%, 98.52% | sign-off coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 (+1 proved equivalent), 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 
 ## Status
 
 RTL freeze was declared at commit 700c2bc. The clk_core_out port (commit
-80f3e3f, the second review's S5) is the one RTL change before release 1.0,
-and release 1.1's patch in eco/ the one after it. The outline is fixed in
-flow/floorplan.tcl at the frozen die of 2,465.19 x 1,766.565 um and core of
-2,444.90 x 1,743.52 um.
+80f3e3f, the second review's S5) is the one RTL change before release 1.0;
+release 1.1's history clear and release 1.2's three repairs are the ones
+after it. The outline is fixed in flow/floorplan.tcl at the frozen die of
+2,465.19 x 1,766.565 um and core of 2,444.90 x 1,743.52 um.
 
-Closed: the specification's peak detection, step 1, now says that a run is
-examined from its first sample, as the RTL and the model do, and the bench
-case early_burst (a burst found at n1 = 255 of a second run, whose replay
-starts in words that the first run wrote) matches the model beat for beat
-in the bench of both configurations; every sign-off check of release 1.0 (runs 15 and 20); the four-state
-netlist simulation with flops starting unknown (release 1.1, run 20); the
-latency checks without flop initialization on the 1.1 netlist; the own
-checks' time-outs (run 17); the clock tree, the forwarded clock clk_core_out
-and the mode switch at ss, tt and ff; the frozen outline; the hand-off views;
-and one `make signoff` from an empty build folder over both databases.
+Closed: the three faults of release 1.1 (output queue, clk_nb enable under
+rst_n, untimed gate enables), each with a test that fails on release 1.1
+(run 25); the specification corrections on the restart after a replay
+overflow, read and write order, when configuration is taken, when a burst
+counts, rx_sync on error beats, the timing step's lower limit and the reset
+pulse width; the history clear, now in the RTL, with equiv deciding every
+register; the specification's peak detection, step 1, and the bench case
+early_burst; the four-state netlist simulation with flops starting unknown;
+the own checks' time-outs (run 17); the clock tree, the forwarded clock
+clk_core_out and the mode switch at ss, tt and ff; the frozen outline; the
+hand-off views; and one `make signoff` from an empty build folder ending in
+SIGNOFF PASS with every own check passing (run 25).
 
 Open:
 
-- Release 1.1 (tag v1.1) is not signed off: its equiv item was a `tool:`
-  row, which release 1.2's cone copy replaces (above).
+- At power-up clk_nb must run while rst_n is low, since the narrowband gate
+  enable now takes the reset only at a falling edge of clk_nb. Releases 1.0
+  and 1.1 cleared it asynchronously and started clk_core from clk_wb with
+  clk_nb stopped. The loop latency check's bench held clk_nb low and timed
+  out on the new netlist with flops starting unknown; it now runs clk_nb for
+  four cycles of the reset (run 25).
+- The top-level bench's mode_switch case across switches on the routed
+  netlist with SDF (scripts/mode_switch_record.sh) has not been run on
+  release 1.2.
 - At 10 dB SNR 83% of quarter-chip starts settle within 1/16 chip by chip
   320 (99.8% at 15 dB); no loop gain setting modelled does better (run 09,
   signoff/pending). The sign-off has no check on this item, so it does not
   change the verdict.
-- Release 1.2 (above): the candidate of run 24 misses setup by 3.679 ns at
-  ss in the copied cones and has 131 pins over the slew limit there, so
-  its sign-off fails on slack and electrical; no form of the cone stage
-  tried in run 24 both met timing on its estimates and routed. No release
-  build of 1.2 and no `make signoff` from an empty folder over it has run.
-- One mutant survives: a timing-loop cost bit whose change cancels in the
-  error term (equivalent, not proved by the tool in time).
-- 634 of the rtl check's compare points on release 1.0 rest on 20,000 random
-  cycles rather than a proof.
+- Release 1.1 (tag v1.1) stays SIGNOFF OPEN on its equiv item. Its
+  repairs are release 1.2, so no release 1.1 ECO follows.
+- Two mutants survive in the sign-off's draw on release 1.2 (27 of 30, one
+  more proved equivalent), in the timing loop and in the sequencer's
+  queued_start after a pop; the earlier equivalent one, a timing-loop cost
+  bit, is not proved by the tool in time.
+- 645 of the rtl check's 8,233 register compare points rest on 64 random
+  runs of 20,000 cycles rather than a proof.
+- The reference model does not limit the timing step W to 1 .. 2^24 - 1 as
+  the RTL and the block specification do; the two agree wherever W stays in
+  that range, which every bench case does.
+- The bench cases and the model cover one lane. With three lanes the bench
+  passes only with lane 0's template copied to the others, a run made
+  outside the project's flow.
 - The SRAMs have a typical timing view only: every path through them is an
   estimate at ss and ff, and their power is the 5 mW each that the
   sign-off's workload adds.
 - The statement of work counts seven SRAMs; with one lane the block has six
   (doc/plan.rst gives the cell counts).
+- In the ECO scripts kept for commit 9f886c1, eco/route_markers.tcl drops a
+  marker that has no box line without saying so, and eco/route.tcl and
+  eco/antenna.tcl repeat the loop that finds the cells in a box, which
+  flow/reroute_nets.tcl also has. Neither is part of the build.
 - The four-state check runs one case (gap_smallest). Its list of registers
   unknown at the first replay start shows the detector history as the only
   source for that stimulus, not for every input (run 18).
 
 ## Hand-off views
 
-Release 1.1's views (run 20) were built under `build/flow/brx_history_clear/`,
-where `make views` now builds those of the release 1.2 candidate, and release
-1.0's are under `build/flow/brx/`. `make views` builds both, each timing view in
-an openroad session of its own with one corner loaded. The timing models are
-written without the SDC's input driving cells, which the SDC views carry.
-Sizes are run 20's. None is committed.
+`make views` builds the views under `build/flow/brx/`, each timing view in
+an openroad session of its own with one corner loaded. The timing models
+are written without the SDC's input driving cells, which the SDC views
+carry. Sizes are those of run 25's second build. None is committed.
 
 | View | Path | Size (bytes) |
 |---|---|---|
-| GDS with the SRAM layouts | `final.gds` | 114,330,984 |
-| SPEF at ss (max RC), tt (nominal), ff (min RC) | `final_ss.spef`, `final_tt.spef`, `final_ff.spef` | 77,082,050; 76,467,561; 75,876,453 |
-| SDF at ss, tt, ff | `final_ss.sdf`, `final_tt.sdf`, `final_ff.sdf` | 34,222,227; 34,222,227; 34,222,255 |
+| GDS with the SRAM layouts | `final.gds` | 116,230,598 |
+| SPEF at ss (max RC), tt (nominal), ff (min RC) | `final_ss.spef`, `final_tt.spef`, `final_ff.spef` | 79,644,095; 79,031,950; 78,421,008 |
+| SDF at ss, tt, ff | `final_ss.sdf`, `final_tt.sdf`, `final_ff.sdf` | 35,389,241; 35,389,226; 35,389,254 |
 | LEF abstract (met5 straps as VDD/VSS pins) | `views/brx.lef` | 38,168 |
-| Netlist | `views/brx.v` | 24,254,609 |
-| Netlist with supply pins | `views/brx_power.v` | 45,919,959 |
-| Liberty, wideband at ss, tt, ff | `views/brx_wideband_ss.lib`, `_tt.lib`, `_ff.lib` | 173,096; 173,096; 173,099 |
-| Liberty, narrowband at ss, tt, ff | `views/brx_narrowband_ss.lib`, `_tt.lib`, `_ff.lib` | 173,172; 173,172; 173,175 |
-| Liberty, shift at ss, ff | `views/brx_shift_ss.lib`, `_ff.lib` | 176,807; 176,811 |
-| SDC as read, wideband at ss, tt, ff | `views/brx_wideband_ss.sdc`, `_tt.sdc`, `_ff.sdc` | 77,675; 79,713; 78,733 |
-| SDC as read, narrowband at ss, tt, ff | `views/brx_narrowband_ss.sdc`, `_tt.sdc`, `_ff.sdc` | 77,788; 79,826; 78,846 |
-| SDC as read, shift at ss, ff | `views/brx_shift_ss.sdc`, `_ff.sdc` | 22,974; 23,070 |
+| Netlist | `views/brx.v` | 24,519,076 |
+| Netlist with supply pins | `views/brx_power.v` | 46,291,834 |
+| Liberty, wideband at ss, tt, ff | `views/brx_wideband_ss.lib`, `_tt.lib`, `_ff.lib` | 173,578; 173,577; 173,581 |
+| Liberty, narrowband at ss, tt, ff | `views/brx_narrowband_ss.lib`, `_tt.lib`, `_ff.lib` | 173,654; 173,653; 173,657 |
+| Liberty, shift at ss, ff | `views/brx_shift_ss.lib`, `_ff.lib` | 176,805; 176,810 |
+| SDC as read, wideband at ss, tt, ff | `views/brx_wideband_ss.sdc`, `_tt.sdc`, `_ff.sdc` | 76,873; 78,833; 77,343 |
+| SDC as read, narrowband at ss, tt, ff | `views/brx_narrowband_ss.sdc`, `_tt.sdc`, `_ff.sdc` | 76,986; 78,946; 77,456 |
+| SDC as read, shift at ss, ff | `views/brx_shift_ss.sdc`, `_ff.sdc` | 22,974; 22,590 |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS counts as signed off. It also uses Yosys (with read_slang
 built in), OpenROAD (with OpenRCX for extraction), KLayout (the GDS stream
-and the picture), Verilator, Icarus Verilog, GNU patch, Python 3 with NumPy,
-and the sky130A PDK in `$PDK_ROOT` (sky130_fd_sc_hd, sky130_sram_macros and
-the OpenRCX rules of libs.tech/openlane). No package is installed from a
-registry.
+and the picture), Verilator, Icarus Verilog, GNU patch (the ECO at commit
+9f886c1), Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
+(sky130_fd_sc_hd, sky130_sram_macros and the OpenRCX rules of
+libs.tech/openlane). No package is installed from a registry.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff` for brx, and lock, design and bench for the ECO's configuration on the patched RTL; the own checks on RTL; the flow through global placement with its constraint and floorplan checks; and `signoff run --early` on the placed database |
-| `make route` | synthesis to release 1.0's routed, filled and repaired database, its GDS, and SPEF and SDF at ss, tt and ff |
-| `make eco-route` | the ECO stages on the 1.0 database (clear gates, cone copy, route, antenna repair, fill), its GDS, SPEF and SDF, and timing reports; the release 1.2 candidate |
-| `make eco-rtl`, `make eco-synth` | the patched RTL copy under build/eco/rtl, and its synthesis (the equiv reference) |
-| `make views` | the hand-off views of both releases |
-| `make -j4 signoff` | both sign-off configurations and both sets of own checks (scripts/final_checks.sh, with ECO=1 for the history-clear ECO); fails if any fails; outside CI |
-| `make picture` | the layout picture of release 1.1 |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in `signoff`; the own checks on RTL; the flow through global placement with its constraint, floorplan and clock-gating checks; and `signoff run --early` on the placed database |
+| `make route` | synthesis to the routed, filled and repaired database, its GDS, and SPEF and SDF at ss, tt and ff |
+| `make views` | the hand-off views |
+| `make -j4 signoff` | the sign-off and the own checks (scripts/final_checks.sh); fails if either fails; outside CI |
+| `make picture` | the layout picture |
 | `scripts/four_state_check.sh` | the four-state simulation of a netlist (`NETLIST=...`) with flops starting unknown |
 | `scripts/mode_switch_record.sh` | the top-level bench's mode_switch case on the routed netlist with one corner's SDF (`CORNER=ss`, `tt` or `ff`); about 25 minutes a corner |
 | `python3 model/make_cases.py` | writes the bench cases in tests/cases/ from the reference model |
 | `python3 model/checks.py` | the model's checks of the review findings R1, R4, R6 and R12 |
 
+The ECO of release 1.1 and the cone copy tried for 1.2 (eco/,
+signoff/brx_history_clear.toml) run at commit 9f886c1, with `make eco-route`
+and `make signoff` there.
+
 Build products go to `build/`, which may be a link to a cache folder. A
 stage is redone when the content of one of its inputs changes. Times are
-those of this machine (15 cores): `make -j4 signoff` took 1 hour 48 minutes
-from an empty folder (run 20), and `.ci/run` took 15.9 minutes from a clean
-checkout of commit caed41d with an empty HOME (10.5 minutes on commit
-72178c1, beside run 20). A slower
-machine of the same kind took 4 hours 17 minutes for release 1.0's
-`make signoff` (run 17).
+those of this machine (15 cores): `make -j4 signoff` took 1 hour 18 minutes
+from an empty folder (run 25), and `.ci/run` took 13 minutes from a clean
+checkout of commit db8e7f6 with an empty HOME. A slower machine of the same
+kind took 4 hours 17 minutes for release 1.0's `make signoff` (run 17).
