@@ -19,6 +19,7 @@ QUARTER_CHIP = 0x400000
 NOMINAL_STEP = 0x400000
 PEAK_OFFSET = 4 * (burst_signal.SYNC_CHIPS - 1) + TEMPLATE_PHASE
 AGE_MARGIN = 1700
+EXPIRY_MARGIN = 100
 SPIKE_LEVEL = 7
 
 
@@ -48,6 +49,8 @@ class CaseSpec:
     tail: int = 128
     exact_peaks: bool = False
     restart: list = None
+    expired: tuple = ()
+    dropped: tuple = ()
 
 
 @dataclass
@@ -134,6 +137,12 @@ CASES = [
         BurstPlan(55.0, idle=-32, fraction=0.5),
         BurstPlan(-80.0, idle=64),
     ]),
+    CaseSpec("queue_drop", 22, 20.0, 530, [
+        BurstPlan(-50.0, idle=400),
+        BurstPlan(95.0, idle=4),
+        BurstPlan(-120.0, idle=4),
+        BurstPlan(30.0, idle=4),
+    ], data_chips=4, tail=1200, expired=(1,), dropped=(3,)),
 ]
 
 
@@ -239,19 +248,33 @@ def build_case(spec, rng=None):
 
 
 def validate(case, result):
-    found = [d for d in result.descriptors if not d.dropped]
     problems = []
-    if len(found) != len(case.bursts):
-        problems.append(f"{len(found)} bursts found, {len(case.bursts)} sent")
+    if len(result.descriptors) != len(case.bursts):
+        problems.append(f"{len(result.descriptors)} pairs found, {len(case.bursts)} bursts sent")
     tolerance = 0 if case.spec.exact_peaks else 1
-    for descriptor, peak in zip(found, case.peaks):
+    for index, (descriptor, peak) in enumerate(zip(result.descriptors, case.peaks)):
         if abs(descriptor.pair.first.sample - peak) > tolerance:
             problems.append(f"peak at {descriptor.pair.first.sample}, expected {peak}")
-        if descriptor.expired or max(descriptor.wait_age, descriptor.replay_age) >= AGE_MARGIN:
+        if descriptor.dropped != (index in case.spec.dropped):
+            problems.append(f"burst at {peak} dropped {descriptor.dropped}, planned {not descriptor.dropped}")
+        elif descriptor.dropped:
+            problems += drop_problems(result.descriptors[:index], descriptor, peak)
+        elif index in case.spec.expired:
+            if descriptor.wait_age < sequencer.AGE_LIMIT + EXPIRY_MARGIN:
+                problems.append(f"burst at {peak} expires with an age of only {descriptor.wait_age}")
+        elif descriptor.expired or max(descriptor.wait_age, descriptor.replay_age) >= AGE_MARGIN:
             problems.append(f"burst at {peak} too close to expiry")
     if len(case.sample_i) > 12000:
         problems.append(f"{len(case.sample_i)} samples")
     return problems
+
+
+# a planned drop must not hinge on the cycle at which the queue frees an entry
+def drop_problems(earlier, descriptor, peak):
+    waiting = [d.begin for d in earlier if not d.dropped and d.begin > descriptor.ready]
+    if len(waiting) < sequencer.QUEUE_DEPTH or min(waiting) - descriptor.ready < EXPIRY_MARGIN:
+        return [f"burst at {peak} dropped too close to a replay start"]
+    return []
 
 
 # The bursts after the restart are run again over a buffer of zeros. Only

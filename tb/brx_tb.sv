@@ -1838,6 +1838,7 @@ module brx_tb;
     // expired and dropped descriptors
     run_queue();
     run_drop_and_expiry();
+    run_queue_drop();
   endtask
 
   // a first burst of 2,000 chips outlives the next three: two expire while
@@ -1912,6 +1913,31 @@ module brx_tb;
     check_case_counters(0, 0, 0, "BURST_CHIPS of zero");
     beat_mode = BEATS_NONE;
     burst_chips_override = -1;
+  endtask
+
+  // The first burst's replay of 530 chips outlasts the next three pairs.
+  // The second waits until its samples are overwritten, the third stays
+  // young enough to be replayed, and the fourth finds the queue full. When the
+  // second expires the third moves to the head of the queue, and its chips
+  // must come from its own samples, not from those of the dropped fourth.
+  task automatic run_queue_drop();
+    bit loaded;
+    ready_mode = READY_HIGH;
+    load_case("queue_drop", loaded);
+    if (!loaded) begin
+      return;
+    end
+    if (case_counts[3] != 32'd2 || burst_start(3) != case_beat_count
+        || case_expected[burst_start(1)][55:52] != 4'b1011) begin
+      fail($sformatf("queue_drop needs a burst, an expired one and a burst, it has %0d bursts and %0d beats",
+                     case_counts[3], case_beat_count));
+      return;
+    end
+    configure_case(1);
+    start_traffic(0);
+    wait_case_end("queue_drop");
+    check_case_counters(0, 2, 0, "queue_drop");
+    beat_mode = BEATS_NONE;
   endtask
 
   // Comb pairs of one chip, sent with rx_ready low. The first 17 fill the
