@@ -56,15 +56,15 @@ text, calls = re.subn(r'^(\s*)tap_correlation\((.*), (\w+), (\w+)\);$', r'\1{\3,
 if calls != text.count('tap_correlation(') - 1:
     sys.exit('error: a call of tap_correlation left as it was')
 
-tests = re.search(r'^( *)case \(test_name\)\n(.*?)\n *endcase\n', text, re.M | re.S)
+tests = re.search(r'^( *)case \((name)\)\n(.*?)\n *endcase\n', text, re.M | re.S)
 if not tests:
-    sys.exit('error: no case on test_name in the bench')
+    sys.exit('error: no case on the test name in the bench')
 chain = []
-for line in tests.group(2).split('\n'):
+for line in tests.group(3).split('\n'):
     item = re.match(r'\s*"(\w+)": (.*)$', line) or re.match(r'\s*(default): (.*)$', line)
     if not item:
         sys.exit('error: unparsed test item: ' + line)
-    chain.append(item.group(2) if item.group(1) == 'default' else 'if (test_name == "%s") %s' % item.groups())
+    chain.append(item.group(2) if item.group(1) == 'default' else 'if (%s == "%s") %s' % ((tests.group(2),) + item.groups()))
 indent = tests.group(1)
 text = text[:tests.start()] + indent + ('\n' + indent + 'else ').join(chain) + '\n' + text[tests.end():]
 open(sys.argv[2], 'w').write('`timescale %s\n' % timescale + text)
