@@ -132,8 +132,8 @@ A switch runs as follows:
    The mode-switch check on run 25's final netlist with SDF at ss, tt and
    ff measured 5.88 cycles at most. The top-level bench's mode-switch
    record, which counts a request written while the previous switch was
-   under way from that second write, gave 6.40 cycles on releases 1.0 and
-   1.1 (runs 16 and 21) and has not been run on release 1.2. Neither
+   under way from that second write, gave 6.44 cycles at most on run 25's
+   netlist (6.40 on releases 1.0 and 1.1, runs 16 and 21). Neither
    clk_core nor clk_core_out may carry a phase shorter than 6.0 ns. Run
    25's shortest is 6.079 ns at the mux output and 6.062 ns at
    clk_core_out, both at ss.
@@ -471,8 +471,4 @@ passed.
                           band on the loop's jitter (0.025 chip rms). No loop gain
                           setting that the registers allow does better in the
                           model. The sign-off has no check on this item.
-   mode-switch record     not run on release 1.2. On releases 1.0 and 1.1 (runs 16
-                          and 21) the top-level bench delivered 4,166 soft chips at
-                          ss and tt and 4,165 at ff across the switches, none
-                          differing.
    =====================  ==========================================================

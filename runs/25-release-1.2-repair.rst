@@ -243,6 +243,53 @@ latency check with each case in 108 to 124 s (bound 1,080 s), the Doppler
 cases in 136 to 253 s and the four-state case in 118 s, with the sign-off
 running beside them.
 
-Not run on release 1.2: the top-level bench's mode_switch case on the
-routed netlist with SDF (scripts/mode_switch_record.sh, runs 16 and 21 on
-releases 1.0 and 1.1).
+Mode-switch record
+------------------
+
+scripts/mode_switch_record.sh had stopped since commit 4062bd1 with "no case
+on test_name in the bench", because the bench's test selection moved into
+run_test as a case on name; 130e7dc reads that case. On the second build's
+netlist with SDF the top-level bench's mode_switch case then passed at every
+corner:
+
+.. table:: Top-level bench across switches (runs of 1,808 to 1,927 s)
+
+   ======  ===========  ======  ==================  ==============================
+   Corner  Soft chips   Differ  Switch (clk_nb)     Shortest clk_core_out phase
+   ======  ===========  ======  ==================  ==============================
+   ss      4,166        0       6.44 cycles         6.062 ns high, 6.134 ns low
+   tt      4,166        0       6.43 cycles         6.065 ns high, 6.131 ns low
+   ff      4,165        0       5.83 cycles         6.086 ns high, 6.110 ns low
+   ======  ===========  ======  ==================  ==============================
+
+Mutants
+-------
+
+The sign-off's draw on the new RTL caught 27 of 30 mutants and proved one
+more equivalent. Three survived:
+
+* 13, a timing-loop cost bit stuck at 1, the equivalent survivor of every
+  release.
+* 14, the output queue's bypass held off. A beat that meets an empty queue
+  then reaches the port one cycle later, with order, capacity and
+  throughput unchanged. The interface specification's soft chip port gives
+  the handshake and the 17 places but no latency, and cycles per 1,000
+  soft chips count from a burst's first chip to its last, so no test from
+  the specification can catch it.
+* 21, queued_start on a pop taking pair_start when a second descriptor is
+  queued. The bench case queue_drop (7f4bfe0, in the overflow run) replays
+  the head of the descriptor queue after an expiry, with a later pair
+  dropped with the queue full. With the mutation applied by hand, beat 531,
+  the first chip of the replayed burst, came out as q 71, i 50 against the
+  model's q 67, i -64.
+
+Final sign-off
+--------------
+
+``signoff run signoff/brx.toml -j 8`` on the second build's database, with
+the checkout at 7f4bfe0 (bench with queue_drop), ended in::
+
+    SIGNOFF PASS brx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures as before, the record check passing, and mutants 28
+of 30 caught (survivors 13 and 14). It took 1,392 s.

@@ -110,7 +110,13 @@ unknowns, mode switch at ss, tt and ff, Doppler and loop latency with flops
 starting unknown, four-state, clock tree at ss, tt and ff, the clock-gating
 checks of both functional modes, and the floorplan. Its final database,
 netlist and DEF are byte for byte the first build's, and so are its GDS,
-SPEF and SDF but for their time stamps. Release 1.2 is tag v1.2.
+SPEF and SDF but for their time stamps. The bench then gained the case
+queue_drop (7f4bfe0), for a mutant that the sign-off's draw had left alive,
+and `signoff run signoff/brx.toml` on the same database with the bench of
+7f4bfe0 ended again in SIGNOFF PASS with 30 checks passing (mutants 28 of
+30). The top-level bench across switches (scripts/mode_switch_record.sh,
+fixed in 130e7dc) passed on the netlist with SDF at ss, tt and ff. Release
+1.2 is tag v1.2.
 
 ## Release 1.1
 
@@ -172,7 +178,7 @@ only, so paths through them are estimates.
 | Shortest clk_core phase in a switch | 6.0 ns | 6.079 ns at ss (mux output), 6.062 ns at clk_core_out | 6.079, 6.064 | mode_switch_check |
 | Switch time | 8 cycles of clk_nb | 5.88 cycles; 3.21 cycles from rst_n in narrowband | 5.39 | mode_switch_check |
 | Gate enables change only after their clock's falling edge | within 2 ns | 24 clk_wb and 22 clk_nb enable changes, none away from a falling edge; latest 1.409 ns after it at ss | not checked | mode_switch_check |
-| Top-level bench across switches | no soft chip lost or repeated | not run on release 1.2 | 4,166 soft chips, none differing (run 21) | mode_switch_record |
+| Top-level bench across switches | no soft chip lost or repeated | 4,166 soft chips at ss and tt, 4,165 at ff, none differing; switch at most 6.44 cycles | 4,166, none differing (run 21) | mode_switch_record |
 | Doppler word after the second peak | 64 cycles | 48 cycles, flops starting unknown | 48 | doppler_latency_check |
 | Interpolator output to NCO step | 9 cycles | 9 cycles, flops starting unknown (clk_nb running during reset) | 9 | loop_latency_check |
 | No unknown output after reset and a burst, flops starting unknown | none | 0 of 163,713 observations, 600 of 600 beats | 0 of 163,713 | four_state_check |
@@ -187,7 +193,7 @@ only, so paths through them are estimates.
 | Utilization | 46% at the floorplan | 49.8% routed | 49.6% routed | sign-off placement |
 | Logic cells | about 38,000 | 70,007 synthesized (68,453 without buffers and ties), 77,082 placed | 67,270 and 75,346 | sign-off size |
 | Coverage, lines and branches | 90% | 98.78%, 98.49% | 98.80%, 98.52% | sign-off coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30 (+1 proved equivalent), 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30 (+1 proved equivalent), 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 
 ## Status
 
@@ -218,19 +224,21 @@ Open:
   clk_nb stopped. The loop latency check's bench held clk_nb low and timed
   out on the new netlist with flops starting unknown; it now runs clk_nb for
   four cycles of the reset (run 25).
-- The top-level bench's mode_switch case across switches on the routed
-  netlist with SDF (scripts/mode_switch_record.sh) has not been run on
-  release 1.2.
 - At 10 dB SNR 83% of quarter-chip starts settle within 1/16 chip by chip
   320 (99.8% at 15 dB); no loop gain setting modelled does better (run 09,
   signoff/pending). The sign-off has no check on this item, so it does not
   change the verdict.
 - Release 1.1 (tag v1.1) stays SIGNOFF OPEN on its equiv item. Its
   repairs are release 1.2, so no release 1.1 ECO follows.
-- Two mutants survive in the sign-off's draw on release 1.2 (27 of 30, one
-  more proved equivalent), in the timing loop and in the sequencer's
-  queued_start after a pop; the earlier equivalent one, a timing-loop cost
-  bit, is not proved by the tool in time.
+- Two mutants survive in the sign-off's draw on release 1.2 (28 of 30
+  caught, one more proved equivalent). One is the timing-loop cost bit whose
+  change cancels in the error term, which the tool does not prove in time.
+  The other holds the output queue's bypass off, so a beat that meets an
+  empty queue reaches the port one cycle later; order, capacity and
+  throughput are unchanged, and the specification bounds no such latency,
+  so no test can catch it. A third, on the sequencer's queued_start after a
+  pop, survived the first sign-off of run 25 and is caught by the bench case
+  queue_drop (7f4bfe0).
 - 645 of the rtl check's 8,233 register compare points rest on 64 random
   runs of 20,000 cycles rather than a proof.
 - The reference model does not limit the timing step W to 1 .. 2^24 - 1 as
@@ -305,6 +313,6 @@ and `make signoff` there.
 Build products go to `build/`, which may be a link to a cache folder. A
 stage is redone when the content of one of its inputs changes. Times are
 those of this machine (15 cores): `make -j4 signoff` took 1 hour 18 minutes
-from an empty folder (run 25), and `.ci/run` took 13 minutes from a clean
-checkout of commit db8e7f6 with an empty HOME. A slower machine of the same
+from an empty folder (run 25), and `.ci/run` took 12.7 minutes from a
+clean checkout of commit 56518fe with an empty HOME. A slower machine of the same
 kind took 4 hours 17 minutes for release 1.0's `make signoff` (run 17).
