@@ -50,7 +50,7 @@ the RTL, which now carries release 1.1's detector-history clear as well.
   clock at its gate output (set_sense -stop_propagation on GCLK), and the
   sign-off times both enable-to-gate checks in both modes. At ss the clk_wb
   gate's setup slack is 3.889 ns and the clk_nb gate's 7.821 ns, with hold
-  at least 6.530 ns at ff (run 25). scripts/gate_check.tcl reports the four
+  at least 6.530 ns at ff (run 25). scripts/gate_check.tcl reports the eight
   checks of each mode in CI on the placed design and among the own checks
   on the routed one, and fails on a missing check.
 
