@@ -138,9 +138,9 @@ counted once whatever the phase of aclk; at most 15 can wait, and a sixteenth
 within that time is not counted.
 
 Configuration registers (THRESHOLD to LOOP_GAIN) may be written at any time
-and read back at once, but the core takes them when a write that sets ENABLE
-reaches it, before that write is answered, so a later write takes effect at
-the next such write. A restart after a clock switch or a replay overflow
+and read back at once, but the core takes them when a write that changes
+ENABLE from 0 to 1 reaches it, before that write is answered, so a later
+write takes effect at the next such write. A restart after a clock switch or a replay overflow
 keeps the values in use. CTRL takes effect at once, and a write that changes
 ENABLE is answered only when the core has taken the new value (about two
 clk_core and three aclk cycles), so that a configuration write that follows
