@@ -54,113 +54,55 @@ the RTL, which now carries release 1.1's detector-history clear as well.
   checks of each mode in CI on the placed design and among the own checks
   on the routed one, and fails on a missing check.
 
-The bench expectations that followed the old queue limit (queue_depth under
-back-pressure, the drop and expiry trials, and clk_core_out during rst_n in
-narrowband) were corrected to the specification, and the drop and expiry
-trials now fill the queue first so that those paths still run. The flow
-gained one fix: an incremental route that stops on a pin without access
-point (DRT-1231) records the pin's cell, and make runs the stage again,
-which then routes the nets around that cell as well (run 25 met it on a
-trial layout). The interface and block specifications were also corrected
-where they were silent or wrong about the design: the restart after a
-replay overflow, read and write order, when configuration is taken, when a
-burst counts, rx_sync on error beats, the timing step's lower limit, and the
-reset pulse width.
+The interface and block specifications also state where they were silent
+or wrong before: the restart after a replay overflow, read and write order,
+when configuration is taken, when a burst counts, rx_sync on error beats,
+the timing step's lower limit and the reset pulse width.
 
-Because the layout is new, its equiv check compares it with its own
-synthesis and decides every register, and release 1.1's ECO and the cone
-copy tried for 1.2 (runs 19 to 24) are no longer needed. Their stages
-(eco/), their configuration (signoff/brx_history_clear.toml) and their
-scripts (scripts/cone_paths.tcl, cone_picture.*, frozen_except.py) stay in
-the tree outside the build and CI, and run at commit 9f886c1 (``make
-eco-route`` and ``make signoff`` there).
-
-Run 25 (runs/25-release-1.2-repair.rst) built release 1.2 twice. The first
-build, on the design and flow of commit 5f93b74, ended its sign-off in
-
-    SIGNOFF FAIL brx (not signed off): 28 passed; failed: crossings, record; not applicable: frozen, rebuilt, levels, faults
-
-- crossings: the narrowband gate enable's two synchronizers had no entry.
-  The case values of release 1.1 had held that net constant and hidden the
-  crossing. Commit b7e9966 lists it.
-- record: the figures of runs/signoff.csv were release 1.0's. The new RTL
-  adds 2,574 cells (mostly the queue's Doppler words), 3,449 timed and 372
-  excepted endpoints and 4.5% of wire, and has one exception fewer.
-
-With the crossing listed, `signoff run --record` on that database ended in
-SIGNOFF PASS (29 checks passed) and wrote release 1.2's figures to
-runs/signoff.csv. Of the own checks only the loop latency check failed,
-because its bench held clk_nb low (see Open below); with clk_nb running
-during reset it passed on the same netlist. Four of the eight timing models
-took clk_core_out's arc from the wrong source pin, which flow/views.tcl now
-prevents and checks (d15d530).
-
-The second build is one `make -j4 signoff` from an empty build folder in a
-clean clone, started on commit db8e7f6, with the commits up to 16a1b38
-pulled in before the stages that read them (the views, the sign-off and the
-own checks); the design, constraints, flow, bench and checks are those of
-commit 16a1b38, and every figure in this README comes from it unless its
-source says otherwise. It took 1 hour 18 minutes on 15 cores of this
-machine and exited 0:
+Release 1.2 is tag v1.2. Its design, constraints, flow and checks are those
+of commit 16a1b38, and its bench that of commit 7f4bfe0; later commits
+change only documents, run records and the mode-switch record script. Run
+25 (runs/25-release-1.2-repair.rst) built it with one `make -j4 signoff`
+from an empty build folder in a clean clone, in 1 hour 18 minutes on 15
+cores of this machine; two such builds gave the same databases byte for
+byte. The sign-off on that database with the bench of
+7f4bfe0 is
 
     SIGNOFF PASS brx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every own check passed (scripts/final_checks.sh): scan flush, reset
-unknowns, mode switch at ss, tt and ff, Doppler and loop latency with flops
-starting unknown, four-state, clock tree at ss, tt and ff, the clock-gating
-checks of both functional modes, and the floorplan. Its final database,
-netlist and DEF are byte for byte the first build's, and so are its GDS,
-SPEF and SDF but for their time stamps. The bench then gained the case
-queue_drop (7f4bfe0), for a mutant that the sign-off's draw had left alive,
-and `signoff run signoff/brx.toml` on the same database with the bench of
-7f4bfe0 ended again in SIGNOFF PASS with 30 checks passing (mutants 28 of
-30). The top-level bench across switches (scripts/mode_switch_record.sh,
-fixed in 130e7dc) passed on the netlist with SDF at ss, tt and ff. Release
-1.2 is tag v1.2.
+and every own check (scripts/final_checks.sh) passed on it: scan flush,
+reset unknowns, mode switch at ss, tt and ff, Doppler and loop latency with
+flops starting unknown, four-state, clock tree at ss, tt and ff, the
+clock-gating checks of both functional modes, and the floorplan. The
+top-level bench across switches (scripts/mode_switch_record.sh) passed on
+the netlist with SDF at ss, tt and ff. Every figure in this README comes
+from run 25 unless its source says otherwise.
 
 ## Release 1.1
 
-Release 1.1 (tag v1.1, design, flow and ECO of commit e1861c0) cleared the
-timing loop's detector history (earlier_i and earlier_q, 80 flops) on the
-loop's own start, as a functional ECO on the 1.0 final database (runs 19
-and 20). Release 1.0 kept the history without a reset or clear, and in a
-four-state simulation of its netlist, with flops starting unknown, the
-unknown reached the replay state and the soft chips at the first burst (run
-18). Release 1.1's sign-off was SIGNOFF OPEN: every check passed but equiv,
-which left the 12 registers of one interpolator product undecided against
-the resynthesized patched RTL, a `tool:` row at the time. A cone copy to
-close it (runs 22 to 24) met neither setup nor the router, and release 1.2
-replaced the ECO by a new layout. The output queue, the clk_nb enable reset
-and the untimed gate enables repaired in release 1.2 are faults of release
-1.1 and release 1.0 alike.
+Release 1.1 (tag v1.1; design, flow and ECO of commit e1861c0) is release
+1.0's database with the timing loop's detector history (earlier_i and
+earlier_q, 80 flops) cleared on the loop's own start, added as a functional
+ECO (runs 19 and 20). Its sign-off is SIGNOFF OPEN: every check passes but
+equiv, which leaves the 12 registers of one interpolator product undecided
+against the resynthesized RTL. It has the three faults that release 1.2
+repairs, and release 1.2 replaces it.
 
 ## Release 1.0
 
-Release 1.0 is commit 155e7a1 (tag v1.0). Its RTL, constraints, flow,
-scripts, benches, model and sign-off configuration are those of commit
-f448297; the commits between them change only documents and run records.
-
-Run 15 (runs/15-release-build.rst) is `make signoff` in a clean clone of
-commit f448297 with an empty build folder, in one invocation of 1 hour
-58 minutes on 15 cores of this machine. It ended in **SIGNOFF PASS** (30
-checks passed, 4 not applicable), with every own check passing, and
-`signoff run --release` on the same build passed as well. Its routed
-database, netlist and DEF are byte for byte those of run 14, and run 20
-rebuilt them byte for byte again.
-
-On a slower machine of the same kind, `make signoff` from a clean clone of
-commit 155e7a1 took 4 hours 17 minutes and gave SIGNOFF PASS with every
-figure of run 15, but the own checks failed: the three Doppler latency
-simulations were ended by their 600 s time-out, and the log did not say so
-(run 17). Each simulation bound in the own checks is now about twelve times
-the time measured here, a case ended by its time-out says so in its log and
-in the summary, and vvp runs line-buffered so that such a case keeps what it
-printed.
+Release 1.0 is commit 155e7a1 (tag v1.0), with the RTL, constraints, flow,
+scripts, benches, model and sign-off configuration of commit f448297. Run
+15 (runs/15-release-build.rst), one `make signoff` from an empty build
+folder in a clean clone of f448297, ended in **SIGNOFF PASS** (30 checks
+passed, 4 not applicable) with every own check passing. Its detector
+history has no reset or clear, so its netlist must be simulated with flops
+starting at 0 (run 18), and it has the three faults that release 1.2
+repairs.
 
 ## Targets and results
 
-Figures come from run 25's second build on release 1.2's database unless
-the source says otherwise; the release 1.1 column gives run 20's. Timing uses the sign-off's
+Figures come from run 25 on release 1.2's database unless the source says
+otherwise; the release 1.1 column gives run 20's. Timing uses the sign-off's
 extraction, 5% derates and propagated clocks. The SRAMs have a typical view
 only, so paths through them are estimates.
 
@@ -203,27 +145,20 @@ release 1.1's history clear and release 1.2's three repairs are the ones
 after it. The outline is fixed in flow/floorplan.tcl at the frozen die of
 2,465.19 x 1,766.565 um and core of 2,444.90 x 1,743.52 um.
 
-Closed: the three faults of release 1.1 (output queue, clk_nb enable under
-rst_n, untimed gate enables), each with a test that fails on release 1.1
-(run 25); the specification corrections on the restart after a replay
-overflow, read and write order, when configuration is taken, when a burst
-counts, rx_sync on error beats, the timing step's lower limit and the reset
-pulse width; the history clear, now in the RTL, with equiv deciding every
-register; the specification's peak detection, step 1, and the bench case
-early_burst; the four-state netlist simulation with flops starting unknown;
-the own checks' time-outs (run 17); the clock tree, the forwarded clock
-clk_core_out and the mode switch at ss, tt and ff; the frozen outline; the
-hand-off views; and one `make signoff` from an empty build folder ending in
-SIGNOFF PASS with every own check passing (run 25).
+Closed: release 1.2's three repairs, each with a bench case or check that
+fails on release 1.1 (run 25); the specification corrections listed under
+Release 1.2; the detector-history clear, in the RTL, with equiv deciding
+every register; the specification's peak detection, step 1, and the bench
+case early_burst; the four-state netlist simulation with flops starting
+unknown; the clock tree, the forwarded clock clk_core_out and the mode
+switch at ss, tt and ff; the frozen outline; the hand-off views; and
+release 1.2's sign-off, SIGNOFF PASS with every own check passing.
 
 Open:
 
 - At power-up clk_nb must run while rst_n is low, since the narrowband gate
-  enable now takes the reset only at a falling edge of clk_nb. Releases 1.0
-  and 1.1 cleared it asynchronously and started clk_core from clk_wb with
-  clk_nb stopped. The loop latency check's bench held clk_nb low and timed
-  out on the new netlist with flops starting unknown; it now runs clk_nb for
-  four cycles of the reset (run 25).
+  enable takes the reset only at a falling edge of clk_nb (interface
+  specification, Resets). Releases 1.0 and 1.1 did not need it.
 - At 10 dB SNR 83% of quarter-chip starts settle within 1/16 chip by chip
   320 (99.8% at 15 dB); no loop gain setting modelled does better (run 09,
   signoff/pending). The sign-off has no check on this item, so it does not
@@ -236,9 +171,7 @@ Open:
   The other holds the output queue's bypass off, so a beat that meets an
   empty queue reaches the port one cycle later; order, capacity and
   throughput are unchanged, and the specification bounds no such latency,
-  so no test can catch it. A third, on the sequencer's queued_start after a
-  pop, survived the first sign-off of run 25 and is caught by the bench case
-  queue_drop (7f4bfe0).
+  so no test can catch it.
 - 645 of the rtl check's 8,233 register compare points rest on 64 random
   runs of 20,000 cycles rather than a proof.
 - The reference model does not limit the timing step W to 1 .. 2^24 - 1 as
@@ -265,7 +198,7 @@ Open:
 `make views` builds the views under `build/flow/brx/`, each timing view in
 an openroad session of its own with one corner loaded. The timing models
 are written without the SDC's input driving cells, which the SDC views
-carry. Sizes are those of run 25's second build. None is committed.
+carry. Sizes are those of run 25. None is committed.
 
 | View | Path | Size (bytes) |
 |---|---|---|
@@ -307,8 +240,14 @@ libs.tech/openlane). No package is installed from a registry.
 | `python3 model/checks.py` | the model's checks of the review findings R1, R4, R6 and R12 |
 
 The ECO of release 1.1 and the cone copy tried for 1.2 (eco/,
-signoff/brx_history_clear.toml) run at commit 9f886c1, with `make eco-route`
-and `make signoff` there.
+signoff/brx_history_clear.toml, scripts/cone_paths.tcl, cone_picture.* and
+frozen_except.py) are outside the build and CI; they run at commit 9f886c1,
+with `make eco-route` and `make signoff` there.
+
+When the antenna or ECO route stage stops on a pin without access point
+(DRT-1231), it records the pin's cell, and make runs the stage again, which
+then routes the nets around the recorded cells as well; make gives up after
+four runs.
 
 Build products go to `build/`, which may be a link to a cache folder. A
 stage is redone when the content of one of its inputs changes. Times are
