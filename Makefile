@@ -253,6 +253,7 @@ ci-function:
 
 ci-checks:
 	python3 model/checks.py
+	python3 scripts/antenna_gds_test.py
 	scripts/reset_x_check.sh
 	scripts/mode_switch_check.sh
 	scripts/doppler_latency_check.sh

@@ -23,7 +23,7 @@ check() {
   grep -E '^(case [^ ]+:|[A-Z]+ FAIL) time-out after' "$checks/$name.log" | sed 's/^/  /' | tee -a "$summary"
 }
 
-for file in "$flow/final.v" "$flow/final.odb" "$flow/reports/scan_chains.txt"; do
+for file in "$flow/final.v" "$flow/final.odb" "$flow/final.gds" "$flow/final.def" "$flow/reports/scan_chains.txt"; do
   [ -s "$file" ] || { echo "FAIL missing $file" | tee -a "$summary"; exit 1; }
 done
 
@@ -46,5 +46,9 @@ for mode in wideband narrowband; do
   check "gate_$mode" env FLOW="$flow" MODE=$mode ODB="$flow/final.odb" $openroad scripts/gate_check.tcl
 done
 check floorplan env ODB="$flow/final.odb" $openroad scripts/check_floorplan.tcl
+# antenna ratios on the GDS, with the SRAMs' own metal, gates and drivers
+check antenna_gds python3 scripts/antenna_gds.py --gds "$flow/final.gds" --def "$flow/final.def" \
+  --tlef "${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef" \
+  --report "$checks/antenna_gds.txt" --threads 4
 
 exit $failed
