@@ -17,7 +17,7 @@ KIT := $(PDK_ROOT)/sky130A/libs.ref
 CELLS := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	$(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
-	$(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	$(FLOW)/kit/sky130_fd_sc_hd.lef
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS := $(foreach sram,$(SRAMS),$(FLOW)/kit/$(sram).lib $(FLOW)/kit/$(sram).lef)
 SDC := $(wildcard constraints/*.sdc)
@@ -40,17 +40,22 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# run-time copies of the sram views
+# run-time copies of the sram views and the cell LEF
 # The Liberty pin limit of 0.04 ns is dropped, because no sky130hd driver meets it and the
-# tables are flat. The SDC's limit holds those pins instead. The LEF input pins get the gate
-# area that the kit's LEF leaves out, so that antenna repair sees them.
+# tables are flat. The SDC's limit holds those pins instead. In the LEFs, the SRAM input pins
+# get the gate area that the kit's LEF leaves out, and the diode cell loses the gate area that
+# the kit's LEF gives it, so that antenna repair counts the gates that the layout has.
 $(FLOW)/kit/%.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
 
-$(FLOW)/kit/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+$(FLOW)/kit/sky130_fd_sc_hd.lef: $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef flow/antenna_lef.py
 	@mkdir -p $(@D)
-	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	python3 flow/antenna_lef.py $< $@
+
+$(FLOW)/kit/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef flow/antenna_lef.py
+	@mkdir -p $(@D)
+	python3 flow/antenna_lef.py $< $@
 
 # synthesis
 $(FLOW)/synth.inputs: flow/synth.tcl $(RTL) $(SRAM_VIEWS) $(CELLS) FORCE

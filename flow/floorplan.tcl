@@ -3,7 +3,8 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 
 read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# the cell LEF with the diode's gate area taken out (flow/antenna_lef.py)
+read_lef $flow/kit/sky130_fd_sc_hd.lef
 foreach sram $srams {
     read_lef $flow/kit/$sram.lef
 }
