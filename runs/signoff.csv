@@ -1,18 +1,18 @@
 name,figure,value
 brx,bench_cycles_per_kchip,3999
-brx,cell_area_um2,560285
+brx,cell_area_um2,566284
 brx,core_area_um2,4.26273e+06
 brx,die_area_um2,4.35492e+06
-brx,excepted_endpoints,4027
+brx,excepted_endpoints,4026
 brx,exceptions,24
-brx,hold_slack_ns,0.098958
+brx,hold_slack_ns,0.096389
 brx,max_delays_ns,12
 brx,period_ns,12.195
-brx,power_mw,91.962
-brx,setup_slack_ns,0.087118
+brx,power_mw,91.9704
+brx,setup_slack_ns,0.115686
 brx,synth_cells,70007
-brx,timed_endpoints,51995
-brx,wire_length_um,2.62869e+06
+brx,timed_endpoints,51994
+brx,wire_length_um,2.63253e+06
 brx_history_clear,bench_cycles_per_kchip,3999
 brx_history_clear,cell_area_um2,549286
 brx_history_clear,core_area_um2,4.26273e+06
