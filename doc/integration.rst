@@ -8,16 +8,18 @@ connects to it at pins on the north, west and east edges, at the ends of its
 met5 supply straps, and through the clock that it forwards to the
 down-converter and the despreader.
 
-Release 1.2 is a new layout from the RTL, not an ECO. Its RTL carries
-release 1.1's clear of the timing loop's detector history and three repairs:
-every output queue entry keeps its burst's Doppler word, the clk_nb gate
-enable of the clock mux takes rst_n at a falling edge of clk_nb, and the
-functional constraints time the enables of both mux gates. Placement, clock
-tree and routing are new. Outline, pins and supply straps are those of
-releases 1.0 and 1.1, because the floorplan script places them. Figures come
-from run 25, which laid release 1.2 out and ran ``make signoff`` on it. A
-figure that run 25 did not produce is named with the run and release that
-made it. The function of every port and register is given in the interface
+Release 1.3 is release 1.2's RTL and constraints laid out again from
+synthesis, with an antenna repair that counts only the gates that the
+layout has; its GDS has no net over the technology LEF's antenna rules,
+measured with the SRAMs' own layout. The RTL carries release 1.1's clear of
+the timing loop's detector history and release 1.2's three repairs: every
+output queue entry keeps its burst's Doppler word, the clk_nb gate enable of
+the clock mux takes rst_n at a falling edge of clk_nb, and the functional
+constraints time the enables of both mux gates. Outline, pins and supply
+straps are those of releases 1.0 to 1.2, because the floorplan script places
+them. Figures come from run 26, which laid release 1.3 out and ran ``make
+signoff`` on it. A figure that run 26 did not produce is named with the run
+and release that made it. The function of every port and register is given in the interface
 specification, and the block's own design in the block specification.
 
 Pins
@@ -26,11 +28,12 @@ Pins
 Pins sit on the routing tracks of their layer at the die edge: met2 pins of
 0.14 x 0.49 um on the north edge, met3 pins of 0.8 x 0.3 um on the west and
 east edges. The south edge has no pins. Positions below are pin centres in
-run 25, read from the final database, in um from the west edge (north pins)
-or from the south edge (side pins), and equal run 15's. Within a group, bus
-bits run in ascending order from west to east or from south to north.
+run 26, read from the final database, in um from the west edge (north pins)
+or from the south edge (side pins), and equal run 15's and run 25's. Within
+a group, bus bits run in ascending order from west to east or from south to
+north.
 
-.. table:: Pin groups in run 25
+.. table:: Pin groups in run 26
 
    =====  ======================================  =====  ==========  ==========
    Edge   Ports, in order                         Pins   First (um)  Last (um)
@@ -129,14 +132,13 @@ A switch runs as follows:
    counts an abort.
 3. Poll STATUS.CLOCK_ACTIVE until it equals CLOCK_SELECT. The switch
    completes within eight clk_nb cycles after the select reaches the mux.
-   The mode-switch check on run 25's final netlist with SDF at ss, tt and
+   The mode-switch check on run 26's final netlist with SDF at ss, tt and
    ff measured 5.88 cycles at most. The top-level bench's mode-switch
    record, which counts a request written while the previous switch was
-   under way from that second write, gave 6.44 cycles at most on run 25's
-   netlist (6.40 on releases 1.0 and 1.1, runs 16 and 21). Neither
-   clk_core nor clk_core_out may carry a phase shorter than 6.0 ns. Run
-   25's shortest is 6.079 ns at the mux output and 6.062 ns at
-   clk_core_out, both at ss.
+   under way from that second write, gave 6.44 cycles at most on
+   run 26's netlist (6.44 on release 1.2, run 25). Neither clk_core nor
+   clk_core_out may carry a phase shorter than 6.0 ns. Run 26's shortest
+   is 6.076 ns at the mux output (ss) and 6.065 ns at clk_core_out (tt).
 4. With ENABLE set, the core starts again from a cleared window once the
    switch has completed and the lane has reloaded its sign reference. Samples
    count from the rise of STATUS.RUNNING.
@@ -146,12 +148,12 @@ running clk_nb stops at its next falling edge, so clk_core can run on clk_nb
 for one more cycle after rst_n falls before it is handed to clk_wb. rst_n also
 restarts clk_core after a switch to a stopped clk_nb (step 1). At power-up
 clk_nb must run while rst_n is low, as the interface specification states
-(Resets). In the mode-switch check of run 25, with rst_n falling in the
+(Resets). In the mode-switch check of run 26, with rst_n falling in the
 narrowband mode at eight phases of clk_nb, clk_core was handed to clk_wb
 within 3.21 clk_nb cycles of rst_n falling, against eight.
 
 Each mux gate's enable changes only while that gate's clock is low, within
-2 ns after its falling edge. In run 25 every change of either enable came
+2 ns after its falling edge. In run 26 every change of either enable came
 within 1.409 ns after the falling edge (ss), judged at the gate cells' pins.
 
 Forwarded clock
@@ -161,10 +163,10 @@ clk_core_out leaves the north edge as the last of the clock pins and carries
 clk_core, so the down-converter and the despreader switch sources with the
 block and run in phase with it. In test mode it carries scan_clk. Two equal
 clock inverters (clkinv_2) beside the mux output and a clkbuf_4 at the port
-drive it, chosen for their matched rise and fall delays. In run 25 the path
-from the mux output to the port rises later than it falls, by 0.055 ns at ss
-(0.497 against 0.442 ns), 0.020 ns at tt and 0.006 ns at ff, which shortens
-the high phase at the port (6.062 ns at ss, against 6.117 ns at the mux
+drive it, chosen for their matched rise and fall delays. In run 26 the path
+from the mux output to the port rises later than it falls, by 0.053 ns at ss
+(0.493 against 0.440 ns), 0.021 ns at tt and 0.005 ns at ff, which shortens
+the high phase at the port (6.067 ns at ss, against 6.120 ns at the mux
 output).
 
 The west and east port budgets count from the mean clock arrival at the
@@ -178,21 +180,21 @@ registers beside it (the registers that a west or east input reaches, or
 that drive a west or east output). ``make views`` prints these figures from
 the corner's extraction in the wideband and narrowband sessions.
 
-.. table:: Latency from clk_core_out, wideband (run 25, release 1.2)
+.. table:: Latency from clk_core_out, wideband (run 26, release 1.3)
 
    ======  ==============================================  ============  ==================  ==================
    Corner  Reference register                              Latency (ns)  West registers      East registers
                                                                          (ns)                (ns)
    ======  ==============================================  ============  ==================  ==================
-   ss      u_output.entries[3][20]_reg                     1.594         1.467 to 1.516      1.568 to 1.746
-   tt      u_timing_loop.gen_part[0].tap2[9]_reg           0.946         0.883 to 0.909      0.940 to 1.050
-   ff      u_window.stage[147][1]_reg                      0.658         0.619 to 0.636      0.659 to 0.731
+   ss      u_peak.stage_same_magnitude[10]_reg             1.599         1.470 to 1.665      1.571 to 1.751
+   tt      u_output.rx_q[4]_reg                            0.948         0.885 to 0.988      0.941 to 1.051
+   ff      gen_lane[0].u_lane.win_rdata[0]_reg             0.660         0.620 to 0.683      0.660 to 0.732
    ======  ==============================================  ============  ==================  ==================
 
 The reference register is the one nearest the mean at each corner, so it
 differs between corners. Each layout names its own reference registers, so
 the chip must take the reference pins from the SDC views of the release
-that it uses. Release 1.1 (run 20) gave 1.594, 0.943 and 0.655 ns.
+that it uses. Release 1.2 (run 25) gave 1.594, 0.946 and 0.658 ns.
 
 This latency includes the clkbuf_16 that the flow's last repair stage
 places between the mux and the root buffers, after the branch to
@@ -256,7 +258,7 @@ corner, through a reference register that lies nearest that mean. The chip
 must deliver or take the data within the budget from that edge, with the
 minimum delay outside the block 0 ns for every port. The sign-off holds every
 port register of clk_core within 0.5 ns of the mean in wideband and 0.61 ns
-in narrowband (run 25: 0.152 ns at ss, 0.105 ns at tt and 0.072 ns at ff, in
+in narrowband (run 26: 0.152 ns at ss, 0.103 ns at tt and 0.072 ns at ff, in
 both modes).
 
 .. table:: Budgets outside the block
@@ -291,10 +293,10 @@ and east edges, where its own met5 grid meets them. The abstract gives each
 strap as a pin of its net over its whole length. The block has no other
 supply pins and the SRAMs take their supply from the straps above them.
 
-.. table:: Power and static drop in run 25 (sign-off workload, tt, 1.80 V)
+.. table:: Power and static drop in run 26 (sign-off workload, tt, 1.80 V)
 
    ========================================  =============
-   Figure                                    Run 25
+   Figure                                    Run 26
    ========================================  =============
    Power in the workload                     92.0 mW
    of which the six SRAMs (5 mW each added)  42.3 mW
@@ -317,7 +319,7 @@ Every clk_core and aclk register is a scan flop on one of eight chains,
 stitched by location. The clock mux enable flops and the reset synchronizers
 are not on chains. Chain n runs from scan_in[n] to scan_out[n].
 
-.. table:: Scan chains in run 25
+.. table:: Scan chains in run 26
 
    =====  ==========================  =====
    Chain  Clock in functional mode    Flops
@@ -349,13 +351,13 @@ Capture is not a timed mode of the sign-off. Its hold paths between the aclk
 and clk_core trees were repaired after clock tree synthesis in the shift
 mode's constraints, on placement estimates at ss and ff with a 0.1 ns
 margin. The sign-off's shift mode times the same flop inputs, because the
-scan flops' hold checks on D do not depend on scan_en. Run 25's worst hold
-in the shift mode is +0.105 ns at ff, from u_mixer.sample_i[0][0]_reg to
-u_mixer.sample_i[1][0]_reg on the clk_core tree. Of the endpoints whose
-worst hold path runs from the aclk tree to the clk_core tree, the closest is
-+0.183 ns at ff, from gen_lane[0].u_lane.win_wmask[1]_reg to
+scan flops' hold checks on D do not depend on scan_en. Run 26's worst hold
+in the shift mode is +0.096 ns at ff, from u_mixer.sample_i[0][0]_reg to
+u_mixer.sample_i[1][0]_reg on the clk_core tree. Of the clk_core register
+endpoints whose worst hold path starts at an aclk register, the closest is
++0.177 ns at ff, from gen_lane[0].u_lane.win_wmask[1]_reg to
 gen_lane[0].u_lane.sram_mask[1]_reg. The eight chains were flushed on the
-final netlist of run 25 without a mismatch.
+final netlist of run 26 without a mismatch.
 
 Gate-level simulation
 ---------------------
@@ -364,7 +366,7 @@ The netlist can be simulated with every flop starting unknown, as the kit's
 cell models start them, provided clk_nb has a falling edge while rst_n is
 low: the narrowband gate enable takes the reset only there, and until then it
 and clk_core stay unknown. After rst_n and a burst no soft chip, flag, error
-or Doppler word is unknown (run 25). Release 1.0's netlist needs its flops
+or Doppler word is unknown (run 26). Release 1.0's netlist needs its flops
 started at 0, because its detector history has no reset or clear and the
 gates of the valid mask carry the unknown into the replay.
 
@@ -420,16 +422,19 @@ mode's source.
 Known misses and estimates
 --------------------------
 
-Release 1.2's sign-off on run 25's database, with the bench of this
-release, is::
+Release 1.3's sign-off on run 26's database is::
 
     SIGNOFF PASS brx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 and every own check of the block passed on the same database: the scan
 flush, reset unknowns, the mode switch at ss, tt and ff, the Doppler and
 loop latency with flops starting unknown, the four-state check, the clock
-tree at ss, tt and ff, the clock-gating checks of both functional modes and
-the floorplan.
+tree at ss, tt and ff, the clock-gating checks of both functional modes,
+the floorplan and the antenna ratios measured on the GDS with the SRAMs'
+layout (none over the rule). The flow's antenna repair plans SRAM input
+pins at a stated gate area of 0.06 um2 each; the GDS check measures the
+SRAMs' own gates, metal and drivers. Release 1.2's GDS has 46 nets over the
+antenna rule by the same measurement (run 26); release 1.3 replaces it.
 
 The SRAMs have a typical Liberty view only. Every path through an SRAM is
 timed with that view at every corner, derated by 10% instead of 5%, and is
@@ -443,7 +448,7 @@ to the RTL except at 645 of 25,092 compare points (the next states of 645
 of 8,233 registers), which rest on 64 random runs of 20,000 cycles without
 a difference.
 
-.. table:: Other open items of release 1.2 (run 25 unless named)
+.. table:: Other open items of release 1.3 (run 26 unless named)
 
    =====================  ==========================================================
    Item                   Figure

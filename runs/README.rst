@@ -36,6 +36,7 @@ column names. Overflow and DRC wait for routing.
    23   1.0 rebuilt; cone copy, antenna      sign-off    +0.163    0           +0.073   0         0      548,646
    24   1.2 candidate fails on the cones     sign-off    -3.679    -32.04      +0.073   0         0      550,597
    25   release 1.2, the repair, new layout  sign-off    +0.087    0           +0.099   0         0      560,285
+   26   release 1.3, antenna repair          sign-off    +0.116    0           +0.096   0         0      566,284
    ===  ===================================  ==========  ========  ==========  =======  ========  =====  ================
 
 Narrowband and shift after run 04b: +4.06 ns and +4.41 ns, no TNS. From run
@@ -48,8 +49,10 @@ Run 23's figures are release 1.0's sign-off on the rebuilt database; its
 cone copy stopped in the antenna stage and has no sign-off figures. Run 24's figures are
 the 1.2 candidate's sign-off in the development build, which failed; its
 figures were not recorded in runs/signoff.csv. Run 25 is a new layout of the
-repaired RTL. runs/signoff.csv holds the figures written by ``signoff run
---record``. The rows of brx are run 25's; until then they were run 08's,
+repaired RTL, and run 26 a new layout of the same RTL with the corrected
+cell LEF. runs/signoff.csv holds the figures written by ``signoff run
+--record``. The rows of brx are run 26's; before it they were run 25's, and
+before that run 08's,
 with power and the excepted endpoints renewed on run 14's database, which
 runs 15 and 20 passed against. The rows of brx_history_clear, the release
 1.1 ECO's configuration, were written by run 19 on the ECO's database. Each run has a record of the same number in
